@@ -202,9 +202,11 @@ k, in that order:
    in that order, with the T_k of the old floor.
 4. A crossing is S > T_k while the code is armed. A code is armed once its
    update count has reached 256.
-5. The update clips S to C = min(S, max(T_k, FLOOR_MIN)) and sets
-   F_k = F_k + C - F_k / 256, where F_k / 256 is F_k shifted right by 8 bits
-   in its fixed-point form. The update count rises by one and stops at 256.
+5. The update clips S to C = min(S, max(T_k, FLOOR_MIN)) and moves the floor
+   by a 256th of the difference, F_k = F_k + (C - F_k) / 256. In the 42-bit
+   register R that holds F_k with its 8 fraction bits, this is exactly
+   R = R + C - (R >> 8), and the seed is R = S << 8. The update count rises by
+   one and stops at 256.
 
 Disabling a code returns it to unseeded, clears its update count and closes an
 open window without a report.

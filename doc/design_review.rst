@@ -1,0 +1,200 @@
+Ashore-USBL design review
+=========================
+
+The plan was reviewed twice. Reviewers who had no part in
+it worked concrete cases through the plan and reported only faults they could
+show. Each fault below is given with its failing case, its severity, the fix
+now in "Ashore-USBL specification" and "Ashore-USBL interface" (or the reason
+for none), and the test or run that covers it. Runs marked planned do not
+exist yet.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - Codes are enabled a few samples after reset, while the window still
+       holds the cleared zeros. The floor arms at about 0.37 of the true
+       noise, a false crossing opens a 64-sample window that freezes the
+       floor, and noise is reported every 64 samples from then on.
+     - high
+     - The floor is seeded once the window is full and the code enabled, and
+       armed after 256 further updates. Every result updates the floor,
+       clipped to the threshold.
+     - ``test=case,case=floor_from_zero``, ``test=case,case=detect_basic``
+   * - DR-2
+     - A full-scale reply at 20 degrees gives a shifted Re of 39,200, which
+       saturates to 32,767. The CORDIC returns 23.5 degrees, and at ratio 8
+       the error uses up most of the unwrap margin.
+     - high
+     - The peak store keeps the 18-bit shifted values for the CORDIC.
+       Saturation applies only to the detection sum.
+     - ``test=case,case=full_scale``
+   * - DR-3
+     - The replica path had one register more than the history path, so each
+       lane summed x[p] with r[p-1] and position 0 took word 511 with the
+       previous pass's select. All reports are wrong.
+     - high
+     - A stage table fixes both paths at the same depth, with one register
+       after the select, in the slice.
+     - every ``test=case`` run and ``test=workload`` (exact sums)
+   * - DR-4
+     - The retimed reset cleared the edge registers. One instance held in
+       reset drops samples for its east neighbours, and a packet cut by the
+       reset leaves a tail that can decode as a header.
+     - high
+     - The sample edge registers and the chain forwarding path are outside
+       the reset. A header carries its length, and a cut packet is dropped
+       and counted.
+     - ``test=reset``, ``test=chain``
+   * - DR-5
+     - A registered ``bist_en`` edge lands next to a sweep read almost always,
+       a ``bist_read`` sampled with it lands on the change itself, and the
+       scanned ``bist_en`` flop toggles during shift. The SRAM forbids access
+       in the cycle before and after A_BIST_EN changes.
+     - high
+     - Test select changes only with the sequencer idle, with enables low one
+       cycle on each side, commands ignored until the change is done, and
+       A_BIST_EN low during shift and one cycle after.
+     - ``test=bist``, and the assertion in ``usbl_sram_512x32`` and
+       ``usbl_sram_512x64`` in every run
+   * - DR-6
+     - ``run`` is cleared in pass 3 and a load follows. The sweep still reads
+       the single-port replica SRAM for about 2,000 cycles, and with no
+       back-pressure a load word or a read is lost.
+     - high
+     - Clearing ``run`` stops the sequencer at the end of the sweep, and
+       STATUS shows it. Loads are accepted only while stopped, and others
+       are discarded and counted.
+     - ``test=regs``
+   * - DR-7
+     - A slice at H = 4 was 75% dense before buffers (92% at H = 5), and three
+       slices stacked under the replica left 97 to 175 um of the west edge for
+       195 pins and the south logic.
+     - high
+     - Two history SRAMs per column, H4 on the south edge facing north, and
+       slices sized near 60% that widen into the corridor.
+     - placement run (runs/), ``scripts/check_floorplan.py``
+   * - DR-8
+     - The replica SRAM is 784 um wide over a 337 um corridor. 196 of its
+       pins, 38 read-data bits among them, faced only the 40 um channel above
+       H0 or H3, with no row within 50 um.
+     - high
+     - A row band of at least 60 um under the whole replica SRAM, with the
+       columns below it.
+     - placement run (runs/), ``scripts/check_floorplan.py``
+   * - DR-9
+     - A planned SRAM clock lead of 0.2 to 0.35 ns against a 0.45 ns skew
+       target left the flops 0.1 ns of spread, and a 2.75 ns latest path
+       with the late derate reached 2.89 ns against 2.7 ns.
+     - medium
+     - No planned lead. The latest sink is budgeted at 2.2 ns and skew at
+       0.35 ns, and insertion is measured with the late derate.
+     - clock tree run (planned, with the first full layout)
+   * - DR-10
+     - At realistic clock slews the SRAMs need 0.97 ns of hold on address
+       and 1.06 ns on data and mask, not 0.85 ns. A nearby flop misses by
+       about 0.5 ns, and the delay cells were not counted.
+     - medium
+     - The kit's figures are quoted, and about one delay cell per driven SRAM
+       pin is budgeted.
+     - flow hold repair at the fast and slow corners (planned, with the
+       routed design)
+   * - DR-11
+     - Drops of the block and the chip add, but the plan gave the block all
+       of the 3% with ideal feeds at the chip straps.
+     - medium
+     - The block grid is designed for 2%. The limit stays 3%, analyzed with
+       feeds at a stated chip strap pitch.
+     - IR run (planned, with the first full layout)
+   * - DR-12
+     - ``scan_en`` was held by case analysis in both modes, so its 4.2 ns
+       budget and its fan-out to the scan muxes were never timed.
+     - medium
+     - The ``shift`` mode leaves ``scan_en`` free, so shift and capture paths
+       are timed at 25 MHz.
+     - shift mode in the SDC, ``signoff run --early``
+   * - DR-13
+     - The kit's SRAM fast view is characterized at 1.32 V and -55 C, while
+       the fast corner is at -40 C.
+     - low
+     - That view serves the fast corner, and the integration notes state it.
+     - "Ashore-USBL integration notes", Corners
+   * - not accepted
+     - A zero minimum input delay was said to force about 2.5 ns of hold
+       padding on every input, and east clock to output to eat the
+       neighbour's budget.
+     - none
+     - Port delays count from the mean clock arrival at the registers, so
+       neither the insertion delay nor the pin edge enters those paths. The
+       ``pair`` check would show a real fault of this kind.
+     - ``pair`` check (planned)
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - SR-1
+     - A noise floor that reaches zero stays there. Its threshold is 0, so
+       every update is clipped to 0 and the floor can never rise again.
+     - high
+     - Updates are clipped to max(threshold, FLOOR_MIN), with FLOOR_MIN
+       resetting to 0x0100, and 8 fraction bits let the floor rise from
+       small values.
+     - ``test=case,case=floor_from_zero``
+   * - SR-2
+     - An instance reset in mid-packet cuts the chain switch, so neighbours
+       receive headless tails or an inserted report without its end.
+     - high
+     - Reset does not cut the switch in mid-packet. Removals and insertions
+       in progress complete, and the switch is cleared only after 32 reset
+       cycles with an idle chain.
+     - ``test=reset``
+   * - SR-3
+     - Hold between abutted instances had no allowance for skew between
+       their clock pins.
+     - medium
+     - The west inputs and east outputs get -0.2 ns minimum delays for a
+       stated 0.2 ns neighbour skew. The pair check times two instances with
+       that skew applied.
+     - constraints, ``pair`` check (planned, with the first full layout)
+   * - SR-4
+     - The first configuration packet after reset is ignored without notice,
+       because the decoder starts only at a header that follows a ``last``,
+       and on an idle chain none has come since the reset.
+     - high
+     - Packet words must be consecutive, so a cycle with valid low is a
+       packet boundary. The decoder acts on a header that follows a ``last``
+       or an idle cycle.
+     - ``test=chain``
+   * - SR-5
+     - The reset retiming flops are scanned, so shift loads them with chain
+       data and capture then clears the design.
+     - medium
+     - The two retiming flops are kept out of the scan chains and follow
+       ``rst_n``.
+     - ``scripts/check_floorplan.py`` (chains), scan shift simulation
+       (planned)
+   * - SR-6
+     - Register reads can arrive faster than the instance can insert their
+       responses.
+     - medium
+     - Four response entries per instance. A read that finds four waiting is
+       discarded and counted in ERRORS bits 31 to 24.
+     - ``test=insert``
