@@ -334,8 +334,8 @@ passed on by their address like any other.
 
 A load writes the code's 16 bits of the replica words at the first position
 and the ones after it. It is carried out only while the sequencer is stopped
-and the BIST port is not active. Otherwise the whole load is discarded and
-counted in ERRORS bits 15 to 8.
+and test access is neither requested nor active. Otherwise the whole load is
+discarded and counted in ERRORS bits 15 to 8.
 
 A read is answered by a response, which carries the register's value at the
 cycle in which the read's header arrived. An instance keeps up to 4 responses
@@ -475,10 +475,11 @@ The BIST port reaches every SRAM through its own test port. All ``bist_*``
 inputs are registered at the south edge.
 
 Raising ``bist_en`` requests test access. The request takes effect only when
-the sequencer is idle (no clear, write or sweep in progress); while it is
-pending or granted, the sequencer starts nothing new, so a sample that arrives
-waits in the hold register. Entry and exit each hold every memory enable low
-for one cycle on each side of the change of the SRAMs' test select, and
+the sequencer is idle (no clear, write or sweep in progress) and no replica
+load is in progress. While it is pending or granted, the sequencer starts
+nothing new, so a sample that arrives waits in the hold register. Entry and
+exit each hold every memory enable low for two cycles on each side of the
+change of the SRAMs' test select, and
 STATUS bit 4 reads 1 from the first cycle in which test accesses are carried
 out. A ``bist_read`` or ``bist_write`` is carried out only while test access
 is active, and is ignored otherwise. Lowering ``bist_en`` ends test access in
@@ -528,8 +529,10 @@ Meeting requests
      - held, and written when the sequencer is free; a second one is an overrun
    * - sample while test access is pending or active
      - held, and written after the exit; a second one is an overrun
-   * - load while running, or while test access is active
+   * - load while running, or while test access is requested or active
      - discarded and counted, the replica is unchanged
+   * - ``bist_en`` raised during a load
+     - takes effect when the load ends
    * - register write and read of one address
      - in chain order; the read returns the value after the write
    * - register write and a counter increment in one cycle

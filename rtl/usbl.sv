@@ -188,6 +188,10 @@ module usbl
   logic                     rep_bist_high;
   logic [CHANNELS-1:0][31:0] hist_capture;
   logic [63:0]              rep_capture;
+  logic                     load_busy;
+  logic                     bist_idle;
+
+  assign bist_idle = seq_idle & ~load_busy;
 
   usbl_bist u_bist (
     .clk             (clk),
@@ -200,7 +204,7 @@ module usbl
     .bist_read       (bist_read),
     .bist_wdata      (bist_wdata),
     .bist_rdata      (bist_rdata),
-    .seq_idle        (seq_idle),
+    .seq_idle        (bist_idle),
     .bist_hold       (bist_hold),
     .bist_active     (bist_active),
     .mem_block       (mem_block),
@@ -274,6 +278,7 @@ module usbl
     usbl_slice u_slice (
       .clk       (clk),
       .rst_n     (rst_int_n),
+      .scan_en   (scan_en),
       .hist_data (hist_capture[c]),
       .rep_bits  (rep_bits),
       .tag_valid (tag_valid),
@@ -393,11 +398,12 @@ module usbl
     .reg_wdata        (reg_wdata),
     .reg_rdata        (reg_rdata),
     .stopped          (stopped),
-    .bist_active      (bist_active),
+    .bist_hold        (bist_hold),
     .load_write       (load_write),
     .load_pos         (load_pos),
     .load_code        (load_code),
     .load_data        (load_data),
+    .load_busy        (load_busy),
     .report_valid     (report_valid),
     .report_code      (report_code),
     .report_words     (report_words),

@@ -48,10 +48,8 @@ module usbl_sram_512x32 (
   end
 
   always_ff @(posedge clk) begin
-    if (bist_en !== bist_en_q) begin
-      assert (!(men | bist_men) && !any_men_q)
-        else $error("usbl_sram_512x32: access next to a change of the test select");
-    end
+    assert ($isunknown(bist_en_q) || (bist_en == bist_en_q) || (!(men | bist_men) && !any_men_q))
+      else $error("usbl_sram_512x32: access next to a change of the test select");
   end
 
 endmodule

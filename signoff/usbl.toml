@@ -1,0 +1,29 @@
+include = "signoff/usbl.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/usbl/base/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/usbl/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/usbl/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/usbl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/usbl_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL only reserves the ports"
