@@ -32,6 +32,7 @@ module usbl_bearing
   // its I and Q straight from the detector, so the ready is the report strobe.
   logic       busy;
   logic [2:0] channel;
+  logic [1:0] finish;         // scale, then unwrap, after the last phase
 
   assign peak_ready = report_valid;
 
@@ -39,11 +40,13 @@ module usbl_bearing
     if (!rst_n) begin
       busy <= 1'b0;
       channel <= '0;
+      finish <= '0;
       cordic_start <= 1'b0;
       report_valid <= 1'b0;
     end else begin
       cordic_start <= 1'b0;
-      report_valid <= 1'b0;
+      finish <= {finish[0], 1'b0};
+      report_valid <= finish[1];
 
       if (!busy && peak_valid) begin
         busy <= 1'b1;
@@ -53,7 +56,7 @@ module usbl_bearing
 
       if (cordic_done) begin
         if (channel == 3'(CHANNELS - 1)) begin
-          report_valid <= 1'b1;
+          finish[0] <= 1'b1;
         end else begin
           channel <= channel + 3'd1;
           cordic_start <= 1'b1;
@@ -69,46 +72,59 @@ module usbl_bearing
   assign cordic_x = peak_re[channel];
   assign cordic_y = peak_im[channel];
 
-  // PHASE REGISTERS
-  logic gclk;
+  // PHASES
+  logic                             phase_clk;
+  logic [CHANNELS-1:0][ANGLE_W-1:0] phase;
 
-  usbl_clock_gate u_gate (
+  usbl_clock_gate u_phase_gate (
     .clk     (clk),
     .enable  (cordic_done),
     .scan_en (scan_en),
-    .gclk    (gclk)
+    .gclk    (phase_clk)
   );
 
-  logic [CHANNELS-1:0][ANGLE_W-1:0] phase;
-  logic        [ANGLE_W-1:0]        difference;
-  logic signed [19:0]               scaled;       // R x ds
-  logic signed [19:0]               wrap_sum;     // R x ds - dl + 32768
-  logic signed [3:0]                turns_x;
-  logic signed [3:0]                turns_y;
-
-  assign difference = cordic_angle - phase[0];
-  assign wrap_sum = scaled - 20'($signed(difference)) + 20'sd32768;
-
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge phase_clk) begin
     phase[channel] <= cordic_angle;
+  end
 
-    case (channel)
-      3'd1:    scaled <= $signed({1'b0, ratio_x}) * $signed(difference);
-      3'd2:    turns_x <= 4'(wrap_sum >>> 16);
-      3'd3:    scaled <= $signed({1'b0, ratio_y}) * $signed(difference);
-      3'd4:    turns_y <= 4'(wrap_sum >>> 16);
-      default: ;
-    endcase
+  // UNWRAP
+  logic                     unwrap_clk;
+  logic signed [ANGLE_W-1:0] short_x;
+  logic signed [ANGLE_W-1:0] short_y;
+  logic signed [ANGLE_W-1:0] long_x;
+  logic signed [ANGLE_W-1:0] long_y;
+  logic signed [19:0]       scaled_x;     // R x ds
+  logic signed [19:0]       scaled_y;
+  logic signed [19:0]       wrap_x;       // R x ds - dl + 32768
+  logic signed [19:0]       wrap_y;
+  logic signed [3:0]        turns_x;
+  logic signed [3:0]        turns_y;
+
+  usbl_clock_gate u_unwrap_gate (
+    .clk     (clk),
+    .enable  (|finish),
+    .scan_en (scan_en),
+    .gclk    (unwrap_clk)
+  );
+
+  assign short_x = phase[1] - phase[0];
+  assign long_x = phase[2] - phase[0];
+  assign short_y = phase[3] - phase[0];
+  assign long_y = phase[4] - phase[0];
+  assign wrap_x = scaled_x - 20'(long_x) + 20'sd32768;
+  assign wrap_y = scaled_y - 20'(long_y) + 20'sd32768;
+
+  always_ff @(posedge unwrap_clk) begin
+    scaled_x <= $signed({1'b0, ratio_x}) * short_x;
+    scaled_y <= $signed({1'b0, ratio_y}) * short_y;
+    turns_x <= 4'(wrap_x >>> 16);
+    turns_y <= 4'(wrap_y >>> 16);
   end
 
   // UNWRAPPED BEARINGS
-  logic [ANGLE_W-1:0]  long_x;
-  logic [ANGLE_W-1:0]  long_y;
   logic [BEARING_W-1:0] bearing_x;
   logic [BEARING_W-1:0] bearing_y;
 
-  assign long_x = phase[2] - phase[0];
-  assign long_y = phase[4] - phase[0];
   assign bearing_x = {turns_x + {4{long_x[15]}}, long_x};
   assign bearing_y = {turns_y + {4{long_y[15]}}, long_y};
 

@@ -58,38 +58,54 @@ module usbl_detector
 
   // TERM ISSUE
   // Terms run channel by channel, real part first, one hypothesis after the
-  // other in lane order.
+  // other in lane order. Lanes are numbered hypothesis first, so the select
+  // index is a plain counter.
   logic       issue_valid;
+  logic       issue_part;     // 0: real, 1: imaginary
+  logic [2:0] issue_channel;
   logic [2:0] issue_hyp;
-  logic [3:0] issue_term;
+  logic [5:0] issue_lane;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
+      issue_part <= 1'b0;
+      issue_channel <= '0;
       issue_hyp <= '0;
-      issue_term <= '0;
+      issue_lane <= '0;
     end else if (res_valid) begin
       issue_valid <= 1'b1;
+      issue_part <= 1'b0;
+      issue_channel <= '0;
       issue_hyp <= '0;
-      issue_term <= '0;
+      issue_lane <= '0;
     end else if (issue_valid) begin
-      if (issue_term == 4'(TERMS - 1)) begin
-        issue_term <= '0;
-        issue_hyp <= issue_hyp + 3'd1;
-        if (issue_hyp == 3'(HYPS - 1)) begin
-          issue_valid <= 1'b0;
+      issue_part <= !issue_part;
+      if (issue_part) begin
+        issue_lane <= issue_lane + 6'd1;
+        if (issue_channel == 3'(CHANNELS - 1)) begin
+          issue_channel <= '0;
+          issue_hyp <= issue_hyp + 3'd1;
+          if (issue_hyp == 3'(HYPS - 1)) begin
+            issue_valid <= 1'b0;
+          end
+        end else begin
+          issue_channel <= issue_channel + 3'd1;
         end
-      end else begin
-        issue_term <= issue_term + 4'd1;
       end
     end
   end
 
   // STAGE TAGS
+  logic            issue_first;
+  logic            issue_last;
   logic [3:0]      stage_valid;
   logic [2:0]      stage_first;
   logic [3:0]      stage_last;
   logic [3:0][2:0] stage_hyp;
+
+  assign issue_first = (issue_channel == '0) && !issue_part;
+  assign issue_last = (issue_channel == 3'(CHANNELS - 1)) && issue_part;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,25 +116,24 @@ module usbl_detector
   end
 
   always_ff @(posedge clk) begin
-    stage_first <= {stage_first[1:0], issue_term == 4'd0};
-    stage_last <= {stage_last[2:0], issue_term == 4'(TERMS - 1)};
+    stage_first <= {stage_first[1:0], issue_first};
+    stage_last <= {stage_last[2:0], issue_last};
     stage_hyp <= {stage_hyp[2:0], issue_hyp};
   end
 
   // SHIFTED RESULTS
-  logic [CHANNELS*HYPS-1:0][SHIFTED_W-1:0] re_shifted;
-  logic [CHANNELS*HYPS-1:0][SHIFTED_W-1:0] im_shifted;
+  logic [HYPS*CHANNELS-1:0][SHIFTED_W-1:0] re_shifted;
+  logic [HYPS*CHANNELS-1:0][SHIFTED_W-1:0] im_shifted;
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    for (genvar h = 0; h < HYPS; h++) begin : g_lane
-      assign re_shifted[c*HYPS + h] = res_re[c][h][ACC_W-1 -: SHIFTED_W];
-      assign im_shifted[c*HYPS + h] = res_im[c][h][ACC_W-1 -: SHIFTED_W];
+  for (genvar h = 0; h < HYPS; h++) begin : g_lane
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+      assign re_shifted[h*CHANNELS + c] = res_re[c][h][ACC_W-1 -: SHIFTED_W];
+      assign im_shifted[h*CHANNELS + c] = res_im[c][h][ACC_W-1 -: SHIFTED_W];
     end
   end
 
   // CHANNEL SUM PIPELINE
   logic                  pipe_clk;
-  logic [5:0]            issue_lane;
   logic [SHIFTED_W-1:0]  shifted;
   logic [SAT_W-1:0]      magnitude;   // |sat(x)|, up to 32768
   logic [SAT_W-1:0]      negated;
@@ -135,13 +150,12 @@ module usbl_detector
     .gclk    (pipe_clk)
   );
 
-  assign issue_lane = 6'(issue_term[3:1]) * 6'(HYPS) + 6'(issue_hyp);
   assign overflow = (shifted[17:15] != 3'b000) && (shifted[17:15] != 3'b111);
   assign negated = -shifted[15:0];
 
   always_ff @(posedge pipe_clk) begin
     // select and shift
-    if (issue_term[0]) begin
+    if (issue_part) begin
       shifted <= im_shifted[issue_lane];
     end else begin
       shifted <= re_shifted[issue_lane];
@@ -168,26 +182,24 @@ module usbl_detector
                  + SUM_W'(low_square);
   end
 
-  // FLOOR UPDATE OPERANDS
-  // Loaded when a hypothesis sum completes. The next one comes TERMS cycles
-  // later, which leaves room for the four update steps below.
-  logic                       sum_ready;
-  logic [5:0]                 hyp_index;
-  logic                       operand_clk;
-  logic [SUM_W-1:0]           sum;
-  logic [1:0]                 upd_code;
-  logic [2:0]                 upd_bin;
-  logic [2:0]                 upd_hyp;
-  logic                       upd_used;
-  logic                       upd_sweep_end;
-  logic [SUM_W-1:0]           floor_int;
-  logic [7:0]                 factor;
+  // UPDATE OPERANDS
+  // Loaded when a hypothesis sum completes. The next sum comes ten cycles
+  // later, which leaves room for the update steps below.
+  logic                          sum_ready;
+  logic [5:0]                    hyp_index;
+  logic                          operand_clk;
   logic [CODES-1:0][FLOOR_W-1:0] floor_value;
-  logic [FLOOR_W-1:0]         floor_indexed;
+  logic [SUM_W-1:0]              sum;
+  logic [1:0]                    upd_code;
+  logic [2:0]                    upd_bin;
+  logic [2:0]                    upd_hyp;
+  logic                          upd_used;
+  logic                          upd_sweep_end;
+  logic [FLOOR_W-1:0]            floor_held;
+  logic [7:0]                    factor;
 
   assign sum_ready = stage_valid[3] & stage_last[3];
   assign hyp_index = 6'(pass_number) * 6'(HYPS) + 6'(stage_hyp[3]);
-  assign floor_indexed = floor_value[hyp_index[1:0]];
 
   usbl_clock_gate u_operand_gate (
     .clk     (clk),
@@ -203,36 +215,55 @@ module usbl_detector
     upd_hyp <= stage_hyp[3];
     upd_used <= hyp_index < 6'(USED_HYPS);
     upd_sweep_end <= pass_sweep_end && (stage_hyp[3] == 3'(HYPS - 1));
-    floor_int <= SUM_W'(floor_indexed >> FLOOR_FRAC);
+    floor_held <= floor_value[hyp_index[1:0]];
     factor <= code_factor[hyp_index[1:0]];
   end
 
   // UPDATE STEPS
-  logic [3:0] step;
+  // step 0: partial products and decay, 1: threshold, 2: compare and clip,
+  // 3: apply, 4: window countdown at the end of a sweep
+  logic [4:0] step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
     end else begin
-      step <= {step[2:0], sum_ready};
+      step <= {step[3:0], sum_ready};
     end
   end
 
   // THRESHOLD AND CLIP
-  logic [THRESHOLD_W+3:0] product;
-  logic [THRESHOLD_W-1:0] threshold;
-  logic                   above_threshold;
-  logic                   threshold_over_min;
-  logic                   above_min;
-  logic [SUM_W-1:0]       clip;
-  logic                   beats_peak;
-  logic [CODES-1:0][SUM_W-1:0] store_sum;
+  // The 34 x 8 product is split by factor nibble over two cycles. Each half
+  // is written as shifted adds so that synthesis keeps a fast final adder.
+  logic [SUM_W-1:0]              floor_int;
+  logic [THRESHOLD_W-1:0]        partial_low;
+  logic [THRESHOLD_W-1:0]        partial_high;
+  logic [THRESHOLD_W+3:0]        product;
+  logic [FLOOR_W-1:0]            decayed;       // F - F / 256
+  logic [THRESHOLD_W-1:0]        threshold;
+  logic                          above_threshold;
+  logic                          threshold_over_min;
+  logic                          above_min;
+  logic [SUM_W-1:0]              clip;
+  logic                          beats_peak;
+  logic [CODES-1:0][SUM_W-1:0]   store_sum;
 
-  assign product = floor_int * factor;
+  assign floor_int = SUM_W'(floor_held >> FLOOR_FRAC);
+  assign product = {4'd0, partial_low} + {partial_high, 4'd0};
   assign threshold_over_min = threshold > THRESHOLD_W'(floor_min);
   assign above_min = sum > SUM_W'(floor_min);
 
   always_ff @(posedge clk) begin
+    partial_low <= (factor[0] ? THRESHOLD_W'(floor_int) : '0)
+                 + (factor[1] ? THRESHOLD_W'({floor_int, 1'b0}) : '0)
+                 + (factor[2] ? THRESHOLD_W'({floor_int, 2'b0}) : '0)
+                 + (factor[3] ? THRESHOLD_W'({floor_int, 3'b0}) : '0);
+    partial_high <= (factor[4] ? THRESHOLD_W'(floor_int) : '0)
+                  + (factor[5] ? THRESHOLD_W'({floor_int, 1'b0}) : '0)
+                  + (factor[6] ? THRESHOLD_W'({floor_int, 2'b0}) : '0)
+                  + (factor[7] ? THRESHOLD_W'({floor_int, 3'b0}) : '0);
+    decayed <= floor_held - (floor_held >> FLOOR_FRAC);
+
     threshold <= THRESHOLD_W'(product >> 4);
 
     above_threshold <= THRESHOLD_W'(sum) > threshold;
@@ -251,7 +282,8 @@ module usbl_detector
   logic [CODES-1:0][5:0] window_left;   // sweeps after the current one
   logic [CODES-1:0]      window_lost;   // opened while the store was still waiting
   logic [CODES-1:0]      pending;       // closed peak waiting for the bearing unit
-  logic                  apply;
+  logic                  seed_next;
+  logic                  update_next;
   logic                  seed;
   logic                  update;
   logic                  crossing;
@@ -259,14 +291,24 @@ module usbl_detector
   logic                  store_write;
   logic                  close_step;
 
-  assign apply = step[2] && upd_used && code_enable[upd_code];
-  assign seed = apply && !seeded[upd_code] && pass_full;
-  assign update = apply && seeded[upd_code];
+  assign seed_next = step[2] && upd_used && code_enable[upd_code] && !seeded[upd_code] && pass_full;
+  assign update_next = step[2] && upd_used && code_enable[upd_code] && seeded[upd_code];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed <= 1'b0;
+      update <= 1'b0;
+    end else begin
+      seed <= seed_next;
+      update <= update_next;
+    end
+  end
+
   assign crossing = update && code_armed[upd_code] && above_threshold;
   assign opening = crossing && !window_open[upd_code];
   assign store_write = update && ((window_open[upd_code] && !window_lost[upd_code] && beats_peak)
                                   || (opening && !pending[upd_code]));
-  assign close_step = step[3] && upd_sweep_end;
+  assign close_step = step[4] && upd_sweep_end;
 
   for (genvar k = 0; k < CODES; k++) begin : g_state
     always_ff @(posedge clk or negedge rst_n) begin
@@ -317,16 +359,13 @@ module usbl_detector
   end
 
   // NOISE FLOORS
-  logic [FLOOR_W-1:0] floor_selected;
   logic [FLOOR_W-1:0] floor_next;
-
-  assign floor_selected = floor_value[upd_code];
 
   always_comb begin
     if (seed) begin
       floor_next = {sum, FLOOR_FRAC'(0)};
     end else begin
-      floor_next = floor_selected + FLOOR_W'(clip) - (floor_selected >> FLOOR_FRAC);
+      floor_next = decayed + FLOOR_W'(clip);
     end
   end
 
@@ -358,6 +397,21 @@ module usbl_detector
   logic [CODES-1:0][31:0]                         store_sample;
   logic [CODES-1:0][CHANNELS-1:0][SHIFTED_W-1:0]  store_re;
   logic [CODES-1:0][CHANNELS-1:0][SHIFTED_W-1:0]  store_im;
+  logic [CHANNELS-1:0][SHIFTED_W-1:0]             lane_re;
+  logic [CHANNELS-1:0][SHIFTED_W-1:0]             lane_im;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_peak_channel
+    logic [HYPS-1:0][SHIFTED_W-1:0] channel_re;
+    logic [HYPS-1:0][SHIFTED_W-1:0] channel_im;
+
+    for (genvar h = 0; h < HYPS; h++) begin : g_lane
+      assign channel_re[h] = re_shifted[h*CHANNELS + c];
+      assign channel_im[h] = im_shifted[h*CHANNELS + c];
+    end
+
+    assign lane_re[c] = channel_re[upd_hyp];
+    assign lane_im[c] = channel_im[upd_hyp];
+  end
 
   for (genvar k = 0; k < CODES; k++) begin : g_store
     logic store_clk;
@@ -379,17 +433,8 @@ module usbl_detector
       peak_sum_held <= sum;
       peak_bin_held <= upd_bin;
       peak_sample_held <= pass_sample;
-    end
-
-    for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-      logic [5:0] lane;
-
-      assign lane = 6'(c * HYPS) + 6'(upd_hyp);
-
-      always_ff @(posedge store_clk) begin
-        peak_re_held[c] <= re_shifted[lane];
-        peak_im_held[c] <= im_shifted[lane];
-      end
+      peak_re_held <= lane_re;
+      peak_im_held <= lane_im;
     end
 
     assign store_sum[k] = peak_sum_held;
