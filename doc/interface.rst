@@ -11,8 +11,9 @@ a row, and the sample bus and the chain pass through each of them from west to
 east.
 
 This document gives what is seen at the ports and registers. Everything here
-is for the planned size, ``LANES`` = 20 (4 hypotheses per channel and pass,
-7 Doppler bins). Numbers that change with ``LANES`` are marked.
+is for the built size, ``LANES`` = 15 (H = 3 hypotheses per channel and pass,
+B = 5 Doppler bins). The rules hold for every allowed size (``LANES`` = 15, 20
+or 25, with B = floor(7H/4) = 5, 7 or 8).
 
 Ports
 -----
@@ -161,8 +162,8 @@ the history through the BIST port can declare the window full.
 Correlation
 -----------
 
-Sample x[p] at position p of channel c has parts I and Q. Each of the 28
-hypotheses j = 4b + k (bin b = 0 to 6, code k = 0 to 3) has, at each position,
+Sample x[p] at position p of channel c has parts I and Q. Each of the 20
+hypotheses j = 4b + k (bin b = 0 to 4, code k = 0 to 3) has, at each position,
 a replica sign pair: bit 16k + 2b of replica word p is the I sign, and bit
 16k + 2b + 1 the Q sign. A sign bit of 0 stands for +1, and 1 for -1. For
 each channel and hypothesis the correlator forms
@@ -171,10 +172,10 @@ each channel and hypothesis the correlator forms
 
    Im = sum over p of ( Q[p] r_I[p] - I[p] r_Q[p] )
 
-exactly, as 27-bit signed values. Pass q evaluates hypotheses 4q to 4q + 3,
-that is bin q for codes 0 to 3 (in general pass q evaluates hypotheses qH to
-qH + H - 1 with H = ``LANES``/5, and those at or above 4 times the number of
-bins are unused).
+exactly, as 27-bit signed values. Pass q evaluates hypotheses 3q to 3q + 2
+in its lanes 0 to 2, and the unused hypothesis 20 (pass 6, lane 2) gives no
+result. In general pass q evaluates hypotheses qH to qH + H - 1, and those at
+or above 4B are unused. Every size needs 7 passes.
 
 Detection
 ---------
@@ -190,8 +191,8 @@ number with 8 fraction bits, and int(F_k) its integer part). The threshold is
    T_k = ( int(F_k) x factor_k ) >> 4
 
 with the 8-bit factor of CODE_CFG k (four fraction bits). Results are taken
-in order of pass and, within a pass, in order of code. For each result of code
-k, in that order:
+in order of hypothesis, which is the order of pass and lane. For each result
+of code k, in that order:
 
 1. If code k is disabled (CONTROL bit 4 + k is 0), nothing happens, and the
    code stays unseeded.

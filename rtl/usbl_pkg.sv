@@ -2,7 +2,7 @@
 package usbl_pkg;
 
   // SIZING
-  parameter int LANES = 20;                   // 15, 20 or 25
+  parameter int LANES = 15;                   // 15, 20 or 25
   parameter int CHANNELS = 5;
   parameter int HYPS = LANES / CHANNELS;      // hypotheses per channel and pass
   parameter int BINS = (7 * HYPS) / 4;        // Doppler bins: 5, 7 or 8
