@@ -1,15 +1,38 @@
+import re
 from collections import namedtuple
+from pathlib import Path
 
 import numpy as np
 
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "usbl_pkg.sv"
+ALLOWED_LANES = (15, 20, 25)
+
+
+def package_lanes(path=PACKAGE):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise RuntimeError(f"cannot read LANES: {error}") from None
+
+    found = re.findall(r"^\s*parameter\s+int\s+LANES\s*=\s*(\d+)\s*;", text, re.MULTILINE)
+    if len(found) != 1:
+        raise RuntimeError(f"{path}: expected exactly one line 'parameter int LANES = N;', found {len(found)}")
+
+    lanes = int(found[0])
+    if lanes not in ALLOWED_LANES:
+        raise RuntimeError(f"{path}: LANES = {lanes}, allowed values are {ALLOWED_LANES}")
+    return lanes
+
+
 # SIZING
-LANES = 20
+LANES = package_lanes()
 CHANNELS = 5
 HYPS = LANES // CHANNELS
 BINS = (7 * HYPS) // 4
 CODES = 4
 PASSES = 7
 DEPTH = 512
+HYPOTHESES = CODES * BINS                    # later lane slots of the last pass are idle
 
 # DATA WIDTHS
 SAMPLE_BITS = 16
@@ -510,8 +533,12 @@ class UsblModel:
         full = self.fill == DEPTH
         re, im = self.correlate()
 
-        for bin_index in range(BINS):
-            for code in range(CODES):
+        for pass_index in range(PASSES):
+            for lane in range(HYPS):
+                hypothesis = pass_index * HYPS + lane
+                if hypothesis >= HYPOTHESES:
+                    continue
+                bin_index, code = divmod(hypothesis, CODES)
                 shifted = [(int(re[bin_index, code, c]) >> SHIFT, int(im[bin_index, code, c]) >> SHIFT)
                            for c in range(CHANNELS)]
                 total = sum(saturate(a, SAT_BITS) ** 2 + saturate(b, SAT_BITS) ** 2 for a, b in shifted)
