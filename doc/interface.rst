@@ -150,10 +150,15 @@ not start a sweep by itself: the next stored sample does.
 The busy time of a sample is counted from the cycle of its history write to
 the cycle in which the accumulators take the last position of its last pass
 (3,588 cycles at this size). BUSY holds the largest busy time seen since reset
-or since BUSY was last written. The sequencer takes the next held sample in the
-cycle after the last read address of a sweep, 3,585 cycles after the previous
-write. Samples that come at least that far apart never overrun, and a steady
-interval shorter than that overruns within a few samples.
+or since BUSY was last written.
+
+A sample at the west pins in cycle t is written in cycle t + 3 when the
+sequencer is free. A held sample is written in the cycle after the last read
+address of a sweep, 3,585 cycles after the previous write. A new sample that
+reaches the west pins in the cycle before that write takes the freed place in
+the hold register without an overrun. A steady stream of samples at least
+3,585 cycles apart therefore never overruns, and a steady interval shorter
+than that overruns after about I / (3,585 - I) samples.
 
 FILL counts the samples written since the clear, and stops at 512. The window
 is full when FILL reads 512. FILL can be written, so that a bench that loads
