@@ -87,7 +87,10 @@ budget. Requirements on the chip:
 
 - After power-up, hold ``rst_n`` low for at least 34 cycles with the chain
   idle (``chain_in_valid`` low). This covers the 2 retiming cycles and the 32
-  idle cycles that clear the chain switch.
+  idle cycles that clear the chain switch. Each instance's chain outputs
+  become known only in the 36th cycle, so the next instance's idle cycles
+  start then. A row of four instances sharing ``rst_n`` needs at least
+  144 cycles, and we recommend 256.
 - One instance can be reset alone at any time, also in mid-traffic. Its
   sample pass-through and chain forwarding keep running in reset, so the
   neighbours see no gap in samples and no broken packet.

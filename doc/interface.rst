@@ -516,7 +516,11 @@ emptying. While the internal reset is asserted, every packet that starts is
 passed on unchanged, and nothing is inserted. The switch itself is cleared
 only when the internal reset has been asserted for 32 consecutive cycles with
 ``chain_in_valid`` low in every one of them. After power-up, ``rst_n`` must be
-held low with the chain idle for at least 34 cycles.
+held low for at least 34 cycles after the chain at the west pins has become
+idle. The east chain outputs are known and idle from the 36th cycle of such a
+reset, so in a row of n instances that share ``rst_n`` and whose first
+instance sees an idle chain, the reset must last at least 36n cycles (144 for
+four).
 
 After reset ends, an instance acts on packets whose header follows a word with
 ``last`` or a cycle with valid low. A packet already in flight when the reset
