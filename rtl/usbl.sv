@@ -48,6 +48,15 @@ module usbl
   // Scan chains are stitched after placement; the RTL only reserves the ports.
   assign scan_out = '0;
 
+  // INSTANCE STRAP
+  // inst_id is static. It is registered so that the chain decode starts at a flop beside it,
+  // not at the south pins 600 um away with their 4.2 ns budget.
+  logic [1:0] inst_id_q;
+
+  always_ff @(posedge clk) begin
+    inst_id_q <= inst_id;
+  end
+
   // EDGE REGISTERS
   logic         smp_west_valid;
   logic [159:0] smp_west_data;
@@ -385,7 +394,7 @@ module usbl
     .clk              (clk),
     .rst_n            (rst_int_n),
     .scan_en          (scan_en),
-    .inst_id          (inst_id),
+    .inst_id          (inst_id_q),
     .chain_west_data  (chain_west_data),
     .chain_west_valid (chain_west_valid),
     .chain_west_last  (chain_west_last),
@@ -418,7 +427,7 @@ module usbl
     .clk             (clk),
     .rst_n           (rst_int_n),
     .scan_en         (scan_en),
-    .inst_id         (inst_id),
+    .inst_id         (inst_id_q),
     .reg_write       (reg_write),
     .reg_read        (reg_read),
     .reg_addr        (reg_addr),
