@@ -55,5 +55,5 @@ set die_height [expr { $core_height + 2 * $margin_y }]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
 
-utl::info FLW 902 [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um." \
+utl::info FLW 903 [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um." \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]

@@ -1,0 +1,33 @@
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+CONFIG = signoff/usbl.toml
+
+include flow/flow.mk
+include scripts/checks.mk
+include scripts/views.mk
+
+.PHONY: all cases bench mutants function early check-floorplan ci
+
+all: place
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) model/make_cases.py
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# PLACEMENT CHECKS
+early: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff/early
+
+check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(PYTHON) scripts/check_floorplan.py $<
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh

@@ -1,0 +1,65 @@
+# PHYSICAL FLOW
+NUM_CORES ?= 8
+FLOW_WORK ?= build/flow
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+       NUM_CORES=$(NUM_CORES)
+
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usbl/base
+
+.PHONY: synth floorplan global-place place place-timing place-picture
+
+# The flow tracks its own inputs by time, but not the hooks. A stage whose hooks changed is cleared,
+# so that it and the stages after it run again.
+SYNTH_INPUTS = flow/config.mk flow/synth_keep.tcl flow/flow.sdc $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS = $(addprefix flow/,floorplan.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl pdn.tcl)
+PLACE_INPUTS = flow/scan_chains.tcl flow/place_repair.tcl
+
+$(FLOW_WORK)/synth.stamp: $(SYNTH_INPUTS)
+	$(ORFS) clean_synth
+	mkdir -p $(@D) && touch $@
+
+$(FLOW_WORK)/floorplan.stamp: $(FLOORPLAN_INPUTS)
+	$(ORFS) clean_floorplan
+	mkdir -p $(@D) && touch $@
+
+$(FLOW_WORK)/place.stamp: $(PLACE_INPUTS)
+	$(ORFS) clean_place
+	mkdir -p $(@D) && touch $@
+
+synth: $(FLOW_WORK)/synth.stamp
+	$(ORFS) synth
+
+floorplan: $(FLOW_WORK)/synth.stamp $(FLOW_WORK)/floorplan.stamp
+	$(ORFS) floorplan
+
+global-place: $(FLOW_WORK)/synth.stamp $(FLOW_WORK)/floorplan.stamp $(FLOW_WORK)/place.stamp
+	$(ORFS) 3_3_place_gp
+
+place: $(FLOW_WORK)/synth.stamp $(FLOW_WORK)/floorplan.stamp $(FLOW_WORK)/place.stamp
+	$(ORFS) place
+
+$(FLOW_RESULTS)/1_synth.odb: synth
+$(FLOW_RESULTS)/2_floorplan.odb: floorplan
+$(FLOW_RESULTS)/3_3_place_gp.odb: global-place
+$(FLOW_RESULTS)/3_place.odb: place
+
+# PLACED DESIGN REPORTS
+place-timing: $(FLOW_RESULTS)/3_place.odb
+	for mode in func shift; do \
+	  PLACED_ODB=$< MODE=$$mode openroad -no_init -no_splash -exit scripts/place_timing.tcl \
+	    > $(FLOW_WORK)/place_timing_$$mode.txt || exit 1; \
+	done
+
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+               $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+place-picture: $(FLOW_RESULTS)/3_place.odb
+	echo "read_db $<; write_def $(FLOW_WORK)/usbl_placed.def" | openroad -no_init -no_splash -exit
+	klayout -zz -r scripts/layout_picture.py -rd design=$(FLOW_WORK)/usbl_placed.def \
+	  -rd png=$(FLOW_WORK)/usbl_placed.png -rd lefs="$(PICTURE_LEFS)"

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Runs every CI step, goes on after a failure, and ends with a pass/fail count.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# MODEL
+step model /usr/bin/python3 model/make_cases.py --check
+
+# FUNCTION
+step function make function
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step place make global-place
+step early make early
+step floorplan make check-floorplan
+
+[ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
