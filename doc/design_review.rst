@@ -5,7 +5,8 @@ The plan was reviewed twice. Reviewers who had no part in
 it worked concrete cases through the plan and reported only faults they could
 show. Each fault below is given with its failing case, its severity, the fix
 now in "Ashore-USBL specification" and "Ashore-USBL interface" (or the reason
-for none), and the test or run that covers it. Runs marked planned do not
+for none), and the test or run that covers it. Faults that came up while the
+design was built are listed in the same form. Runs marked planned do not
 exist yet.
 
 First review of the plan
@@ -82,7 +83,7 @@ First review of the plan
      - high
      - Two history SRAMs per column, H4 on the south edge facing north, and
        slices sized near 60% that widen into the corridor.
-     - placement run (runs/), ``scripts/check_floorplan.py``
+     - placement run ("First placement"), ``scripts/check_floorplan.py``
    * - DR-8
      - The replica SRAM is 784 um wide over a 337 um corridor. 196 of its
        pins, 38 read-data bits among them, faced only the 40 um channel above
@@ -90,7 +91,7 @@ First review of the plan
      - high
      - A row band of at least 60 um under the whole replica SRAM, with the
        columns below it.
-     - placement run (runs/), ``scripts/check_floorplan.py``
+     - placement run ("First placement"), ``scripts/check_floorplan.py``
    * - DR-9
      - A planned SRAM clock lead of 0.2 to 0.35 ns against a 0.45 ns skew
        target left the flops 0.1 ns of spread, and a 2.75 ns latest path
@@ -164,8 +165,10 @@ Second review of the plan
      - high
      - Reset does not cut the switch in mid-packet. Removals and insertions
        in progress complete, and the switch is cleared only after 32 reset
-       cycles with an idle chain.
-     - ``test=reset``
+       cycles with an idle chain. A row that shares ``rst_n`` then needs
+       36 cycles of reset per instance (144 for four).
+     - ``test=reset``, four-state reset check of the placed netlist
+       (chain outputs known from cycle 36)
    * - SR-3
      - Hold between abutted instances had no allowance for skew between
        their clock pins.
@@ -188,9 +191,12 @@ Second review of the plan
        data and capture then clears the design.
      - medium
      - The two retiming flops are kept out of the scan chains and follow
-       ``rst_n``.
-     - ``scripts/check_floorplan.py`` (chains), scan shift simulation
-       (planned)
+       ``rst_n``. The BIST unit's delayed scan enable (``u_bist.scan_en_q``)
+       is kept out as well, so the SRAMs stay disabled in the first cycle
+       after shift.
+     - ``scripts/check_floorplan.py`` (chains), scan flush check
+       (``scripts/scan_flush.py``) on the placed netlist, which found the
+       delayed scan enable in chain 2 before the fix and passes since
    * - SR-6
      - Register reads can arrive faster than the instance can insert their
        responses.
@@ -198,3 +204,45 @@ Second review of the plan
      - Four response entries per instance. A read that finds four waiting is
        discarded and counted in ERRORS bits 31 to 24.
      - ``test=insert``
+
+Found during implementation
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - IM-1
+     - A replica load accepted just before ``bist_en`` rises keeps writing
+       up to 256 words, and a write can land next to the test select edge.
+     - high
+     - Test access waits for a load in progress, and loads are refused while
+       test access is requested.
+     - ``test=regs`` (loads during test access), the assertion in the SRAM
+       wrappers
+   * - IM-2
+     - The chain decode started at the ``inst_id`` pins with their 4.2 ns
+       budget and failed setup by 0.70 ns at placement.
+     - high
+     - ``inst_id`` is registered next to its pins.
+     - placement run ("First placement")
+   * - IM-3
+     - Flat synthesis merged the five slices' input registers and the
+       per-SRAM control copies, so one register drove loads across the die,
+       at -7.08 ns.
+     - high
+     - The synthesis hook puts a keep attribute on those registers, found by
+       query.
+     - placement run ("First placement")
+   * - IM-4
+     - A sample that reaches the pins one cycle before the held sample is
+       written must take the freed place without an overrun.
+     - medium
+     - The hand-over is stated in "Ashore-USBL interface", Sequencer.
+     - ``test=workload``, where a mutant that ignored the hand-over survived
+       before the case was added

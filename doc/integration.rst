@@ -5,43 +5,54 @@ The ``usbl`` macro is placed four times in a row on the processing ASIC, with
 no channel between the instances. The sample bus and the packet chain enter
 each instance on its west edge and leave on its east edge, so the chip drives
 only the west edge of the first instance and takes the chain from the east
-edge of the last. The macro is about 1,250 um wide and 1,750 um tall (final
-figures come with the LEF). Ports, registers, packets and reset behaviour are
+edge of the last. Ports, registers, packets and reset behaviour are
 specified in "Ashore-USBL interface".
+
+As placed, the die is 1,291.20 um wide and 1,803.06 um tall, and the core
+inside it is 1,271.04 x 1,780.38 um. The outline follows from the synthesized
+area, so it changes only with the netlist, and the LEF gives the final
+figures.
 
 Abutment
 --------
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 44 8 38
 
    * - Edge
-     - Pins
+     - Pins, in order
      - Count
-     - Layer
+     - Placement
    * - west
-     - ``smp_in_valid``, ``smp_in_data``, ``chain_in_data``,
-       ``chain_in_valid``, ``chain_in_last``
+     - from the bottom: ``smp_in_valid``, ``smp_in_data`` bits 0 to 159,
+       ``chain_in_data`` bits 0 to 31, ``chain_in_valid``, ``chain_in_last``
      - 195
-     - Metal3
+     - Metal3, 0.72 x 0.2 um, one every 0.84 um (every second track), centers
+       from 393.96 to 556.92 um above the bottom edge of the die
    * - east
-     - ``smp_out_valid``, ``smp_out_data``, ``chain_out_data``,
-       ``chain_out_valid``, ``chain_out_last``
+     - the matching outputs (``smp_out_*``, ``chain_out_*``) in the same order
      - 195
-     - Metal3
+     - same as west
    * - south
-     - ``clk``, ``rst_n``, ``inst_id``, ``scan_*``, ``bist_*``
+     - from the west: ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``, ``inst_id``, ``bist_en``, ``bist_sel``, ``bist_addr``,
+       ``bist_write``, ``bist_read``, ``bist_wdata``, ``bist_rdata``
      - 100
-     - Metal2
+     - Metal2, 0.2 x 0.72 um, ``clk`` at 14.88 um from the west edge, the
+       others every 2.88 um from 29.28 to 311.52 um
 
 Each east pin sits at the same offset, on the same layer and with the same
 shape as the west pin of the same signal. When two instances abut, the east
 pins of one land on the west pins of the next and connect without routing.
-The pin order file lists the offsets.
+The pin order file lists the offsets. The edge band lies between the south
+history SRAM and the lower SRAMs of the two columns, where no macro blocks
+Metal1 to Metal4 across the die.
 
 ``inst_id`` is a static strap. We expect 0 to 3 from west to east, but any
 order works as long as the four values differ, because addressed packets and
-the source field of reports use it.
+the source field of reports use it. It is registered inside the macro and
+must be stable before reset ends.
 
 Clock
 -----
@@ -85,12 +96,15 @@ Reset
 ``rst_n`` is active low and synchronous to ``clk``, with a 4.2 ns input
 budget. Requirements on the chip:
 
-- After power-up, hold ``rst_n`` low for at least 34 cycles with the chain
-  idle (``chain_in_valid`` low). This covers the 2 retiming cycles and the 32
-  idle cycles that clear the chain switch. Each instance's chain outputs
-  become known only in the 36th cycle, so the next instance's idle cycles
-  start then. A row of four instances sharing ``rst_n`` needs at least
-  144 cycles, and we recommend 256.
+- After power-up, hold ``rst_n`` low for at least 36 cycles per instance in
+  the row, counted from the first cycle in which the chain at the first
+  instance's west pins is idle (``chain_in_valid`` low). That is 144 cycles
+  for four, and we recommend 256.
+- Each instance needs 2 retiming cycles and 32 idle cycles to clear its
+  chain switch. Its chain outputs are known and idle only from the 36th
+  cycle, and the next instance's idle count starts then. The four-state
+  simulation of the placed netlist shows ``chain_out_valid`` and
+  ``chain_out_last`` known from cycle 36.
 - One instance can be reset alone at any time, also in mid-traffic. Its
   sample pass-through and chain forwarding keep running in reset, so the
   neighbours see no gap in samples and no broken packet.
@@ -137,10 +151,11 @@ The SRAMs are tested through the ``bist_*`` pins on the south edge.
 5. Lower ``bist_en``. The sequencer resumes after the exit, and ``run`` can
    be set again.
 
-Test access only begins when the sequencer is idle, so it works without step
-1 as well, but then the wait in step 3 can last up to a full sweep. While
-test access is active, arriving samples are held, and a second one is an
-overrun.
+Test access only begins when the sequencer is idle and no replica load is in
+progress, so it works without step 1 as well, but then the wait in step 3 can
+last up to a full sweep. Loads sent while ``bist_en`` is high are discarded
+and counted. While test access is active, arriving samples are held, and a
+second one is an overrun.
 
 Hand-off views
 --------------
@@ -171,11 +186,12 @@ The Makefile builds all of them from a clean checkout.
 Still estimated
 ---------------
 
-Until the first full layout, these figures are planned rather than measured:
+The outline and the pin positions above are taken from the placed database.
+There is no routed layout yet, so these figures are still planned and not
+measured:
 
-- cell count, area and outline (from the plan's estimate until the first
-  synthesis and floorplan)
 - clock insertion delay and skew (2.2 ns and 0.35 ns planned)
+- hold at the SRAM inputs, which is repaired after the clock tree
 - static IR drop (2% planned for the block)
 - the Liberty models and the two-instance check of the models against flat
   timing

@@ -6,16 +6,17 @@ transceiver, hardened as one flat macro (``usbl``) in IHP SG13G2 at 120 MHz.
 The transceiver's processing ASIC abuts four instances in a row. Each instance
 takes five hydrophone channels from the sample bus, keeps the last 512 samples
 of each in SRAM, and correlates that window after each sample against
-sign-quantized replicas of four transponder codes in 7 Doppler bins. It detects
+sign-quantized replicas of four transponder codes in 5 Doppler bins. It detects
 replies against a running noise floor, measures the phase of each channel at
 the peak, and reports phases and unwrapped baseline differences on an in-band
 packet chain. The sample bus and the chain pass through the instances from
 west to east.
 
 The ports, registers, packet formats and exact arithmetic are specified in
-"Ashore-USBL interface" and are not repeated here. Sizes are for the planned
-``LANES`` = 20 unless stated, and area figures are estimates until the first
-synthesis.
+"Ashore-USBL interface" and are not repeated here. Sizes are for the built
+``LANES`` = 15 unless stated. Cell counts and areas come from the synthesized
+netlist and the first placement. Clock, power and timing figures after the
+clock tree are still planned.
 
 Units and pipeline
 ------------------
@@ -55,7 +56,8 @@ Units and pipeline
    * - detector
      - ``usbl_detector``
      - shift and saturate, squarer, channel sum, noise floors, threshold,
-       crossing, window, peak store per code
+       crossing, window, peak store per code (bin, sample number, sum and
+       ten 18-bit values)
    * - phase
      - ``usbl_cordic``
      - one 16-iteration vectoring CORDIC, shared by channels and codes
@@ -65,7 +67,8 @@ Units and pipeline
    * - chain
      - ``usbl_chain``
      - packet decode, register access, replica loads, report and response
-       insertion, 16-word passing queue
+       insertion, 16-word passing queue, four report slots, four response
+       entries
    * - registers
      - ``usbl_regs``
      - configuration, status and counters
@@ -144,7 +147,9 @@ passes of 512 positions, 3,584 cycles of reads.
      - 3,750
 
 That leaves 162 cycles (4.3%) spare after the busy time. The clock therefore
-cannot be lowered, and the sample rate cannot rise.
+cannot be lowered, and the sample rate cannot rise. A new sample that reaches
+the west pins in the cycle before a held sample is written takes the freed
+place in the hold register without an overrun.
 
 Two cases leave the normal schedule:
 
@@ -164,6 +169,11 @@ channel. The Doppler bin count is B = floor(7H/4). The 4B hypotheses are
 ordered bin first and code second, and pass q takes hypotheses qH to
 qH + H - 1, so each size needs 7 passes and keeps the schedule above.
 
+The size is the allowed value whose cell count lies nearest the 31,000-cell
+estimate. The first synthesis gave 46,120 cells at ``LANES`` = 20 and 40,169
+at 15, so the block is built with 15. The RTL keeps 20 and 25 as valid
+sizes, and each step of 5 lanes moves about 6,000 cells.
+
 .. list-table::
    :header-rows: 1
 
@@ -173,13 +183,13 @@ qH + H - 1, so each size needs 7 passes and keeps the schedule above.
      - Hypotheses 4B
      - Lane slots 7H
      - Unused slots
-   * - 15
+   * - 15 (built)
      - 3
      - 5
      - 20
      - 21
      - 1
-   * - 20 (planned)
+   * - 20
      - 4
      - 7
      - 28
@@ -196,8 +206,9 @@ A replica word holds all 32 possible hypotheses of one position, which fills
 the 512x64 SRAM at 8 bins (the bit layout is in "Ashore-USBL interface",
 Correlation). The replica unit picks the 2H sign bits of the current pass
 from its capture register and sends them to all five slices, where they are
-registered once before the fan-out to the lanes. With H = 4, lane h of each
-slice is code h and pass q is bin q.
+registered once before the fan-out to the lanes. At the built size pass q
+takes hypotheses 3q to 3q + 2 in lanes 0 to 2, and hypothesis 20 (pass 6,
+lane 2) gives no result.
 
 Memories
 --------
@@ -263,8 +274,10 @@ Input hold is the opposite problem. At the slow corner with realistic clock
 slews the macros need 0.97 ns of hold on address pins and 1.06 ns on data and
 mask pins, against about 0.42 ns clock to output of a nearby flop. Each
 driven SRAM input therefore gets about one delay cell. That is some 1,000 pins
-with the BIST port, fewer where masks are tied, and the cell estimate includes
-them. Hold is repaired at the slow and fast corners.
+with the BIST port, fewer where masks are tied. Hold is repaired at the slow
+and fast corners after the clock tree, so the synthesized area that sets the
+outline does not contain these cells. At about 16 um² each they add some
+16,000 um², under 1% of the core.
 
 The kit characterizes the SRAMs' fast view at 1.32 V and -55 C. That view
 serves our fast corner (fast_1p32V_m40C), as stated in "Ashore-USBL
@@ -276,12 +289,16 @@ Test select rule
 The macro allows no access in the cycle before and after A_BIST_EN changes.
 The BIST unit meets this as follows:
 
-- A change of ``bist_en`` takes effect only when the sequencer is idle.
-- All memory enables are held low for one cycle on each side of the
+- A change of ``bist_en`` takes effect only when the sequencer is idle and
+  no replica load is in progress. Loads are refused while test access is
+  requested, because a load can write up to 256 words after it is accepted.
+- All memory enables are held low for two cycles on each side of the
   A_BIST_EN edge, and ``bist_read`` and ``bist_write`` are ignored until the
   change is complete.
 - A_BIST_EN and all memory enables are low while ``scan_en`` is high, and the
-  enables stay low in the first cycle after shift ends.
+  enables stay low in the first cycle after shift ends. The delayed scan
+  enable that covers that cycle (``u_bist.scan_en_q``) is kept out of the
+  scan chains, so it never holds shift data.
 
 Both SRAM wrappers assert the rule in simulation. The port behaviour is in
 "Ashore-USBL interface", BIST port.
@@ -299,8 +316,8 @@ Floorplan
           | H1 (R0)           |  sequencer          | H3 (R0)         |
           | slice 1 --------------->  detector <--------- slice 3     |
           |                      CORDIC, bearing, registers           |
-    west  | pins ====== pass-through crossing (no SRAM) ====== pins   | east
-          | chain, queue, BIST,       slice 4                         |
+    west  | pins ===== pass-through crossing, chain, queue ===== pins | east
+          | BIST,                     slice 4                         |
           | reset, scan    |      H4 (MX, pins north)  |              |
     south +-clk-------------------------------------------------------+
 
@@ -321,48 +338,80 @@ The rules are:
 - SRAMs are never rotated by 90 degrees. Each is flush with the nearest core
   edge and keeps 40 um channels on its other sides.
 
-Macro placement, pin placement and any regions are scripts that find objects
-by query. The first floorplan run checks this plan against the synthesized
-areas, and the plan is revised if it does not fit.
+Macro placement and pin placement are scripts that find objects by query.
+No region constraints are used. The placer puts the chain logic (3,227
+cells) in the pass-through band between the west and east edge registers,
+where its data enters and leaves, and not in the southwest corner as first
+planned. The southwest corner keeps the BIST registers, the reset retiming,
+the ``inst_id`` register and the scan ports.
 
 Sizes
 ~~~~~
 
-Core area comes from the estimated cells and the macros at 53% starting
-utilization, and the outline is 1.4 times as tall as it is wide.
+The outline comes from the synthesized cells and the macros at 53% starting
+utilization, and the core is 1.4 times as tall as it is wide. The floorplan
+script derives it from the scan netlist after the synthesis buffers are
+removed, because placement buffers the nets again from their real lengths.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 22 53 25
 
    * - Item
-     - Derivation
+     - Built (``LANES`` = 15)
+     - Plan estimate
+   * - cells
+     - 40,509 cells (8,050 buffers), 6,395 flops, 59 clock gates
+     - 31,000 cells, 5,400 flops
    * - cells with scan
-     - 31,000 cells, about 5,400 flops, 0.600 mm² (estimate)
+     - 649,247 um² = 0.649 mm², without synthesis buffers
+     - 0.600 mm²
    * - SRAM
      - 5 x 79,720 + 150,102 um² = 0.549 mm²
+     - 0.549 mm²
    * - core area
-     - (0.600 + 0.549) / 0.53 = 2.17 mm²
+     - (0.649 + 0.549) / 0.53 = 2.260 mm²
+     - 2.17 mm²
    * - core width
-     - sqrt(2.17 mm² / 1.4) = 1,244 um
+     - sqrt(2.260 mm² / 1.4) = 1,270.6 um, rounded up to the 0.48 um site:
+       1,271.04 um
+     - 1,244 um
    * - core height
-     - 1.4 x 1,244 = 1,742 um
-   * - slice region, H = 4
-     - 90,000 um² of cells at 60% = 150,000 um², 500 x 300 um
-   * - slice region, H = 5
-     - 110,000 um² of cells at 60% = 183,000 um², 611 x 300 um
+     - 1.4 x 1,271.04 = 1,779.5 um, rounded up to the 3.78 um row:
+       1,780.38 um
+     - 1,742 um
+   * - die
+     - core + 2 x 10.08 um (21 sites) by core + 2 x 11.34 um (3 rows):
+       1,291.20 x 1,803.06 um
+     -
+   * - utilization after placement
+     - (729,822 + 548,702) um² / 2.263 mm² = 56.5%
+     -
+   * - slice region, H = 3
+     - 42,000 um² of cells at 60% = 70,000 um², 417 x 168 um
+     - 90,000 um² of cells at H = 4
    * - band under R
      - 784 x 60 um = 47,000 um² for about 15,000 um² of cells
+     -
    * - channel beside an SRAM
      - 40 um = 83 tracks on Metal2 and on Metal4, 95 on Metal3
+     -
 
-A slice holds about 500 flops at H = 4 (operand, replica, accumulator and
-result registers). We hold each slice region at 300 um tall and let it widen
-into the corridor as H grows, so the columns keep their height at all
-allowed ``LANES``. Two slices side by side take 1,000 um of the 1,244 um width
-at H = 4, which leaves 244 um of corridor between them. At H = 5 the core
-grows with the extra cells to about 1,300 um wide, and the two slices take
-1,222 um.
+The 6,395 flops are 18% above the estimate, which did not count the chain
+and the detector in detail. The chain holds about 1,750 flops in its passing
+queue, report slots and response entries, and the detector's peak store
+about 1,000.
+The die margin holds only the edge pins, because the grid has no ring, and it
+is a whole number of sites and rows so that rows and tracks stay aligned with
+the die. Placement adds tie cells and buffers, which take utilization from
+53% to 56.5%.
+
+A slice at H = 3 holds 364 flops: the 32-bit operand, six replica signs, two
+tags, and 108 accumulator and result bits per lane. Synthesized alone with
+scan cells it is about 42,000 um² (55,000 um² at H = 4 and 68,000 um² at
+H = 5). At 60% local density it fits under its bank's 417 um width in 168 um
+of rows (271 um at H = 5), well inside the rows below each upper bank, so the
+slices need not widen into the corridor at any allowed size.
 
 The band under R must hold the capture flops of all 64 read-data pins within
 50 um of those pins, so it needs at least 50 um of rows. We take 60 um, which
@@ -373,7 +422,9 @@ The 40 um channels give the router room for nets that turn around the macro
 corners, where Metal1 to Metal4 are blocked, and keep the placer from packing
 cells against the macro edges.
 
-The west column then stacks from north to south:
+Below the band, the floorplan script gives 40% of the free height to the
+upper slices and 60% to the lower ones, which share it with the crossing. The
+west column as placed:
 
 .. list-table::
    :header-rows: 1
@@ -381,31 +432,30 @@ The west column then stacks from north to south:
 
    * - West column, north to south
      - Height (um)
-   * - R (overlapping the column by 187 um)
-     - 191
+   * - R (overlapping the column by 174 um)
+     - 191.34
    * - band under R
-     - 60
-   * - channel behind H0
-     - 40
+     - 60.00
+   * - channel behind H0 (with row rounding)
+     - 41.16
    * - H0
-     - 191
+     - 191.34
    * - slice 0
-     - 300
+     - 328.10
    * - channel behind H1
-     - 40
+     - 40.00
    * - H1
-     - 191
-   * - slice 1
-     - 300
-   * - crossing and southwest logic
-     - 429
+     - 191.34
+   * - slice 1, crossing and southwest logic
+     - 737.10
+   * - core
+     - 1,780.38
 
-In the center, H4 (191 um) and slice 4 above it (about 870 x 175 um,
-spreading east of H4) reach about 365 um from the south edge. That leaves
-about 65 um of open rows under slices 1 and 3 for the crossing, and the
-195 pins of each side take about 165 um of edge at one pin every second
-Metal3 track. The southwest region (about 370 x 430 um) holds the chain,
-its queue, the BIST registers, the reset retiming and the scan ports.
+In the center, H4 fills the south edge from 11.34 to 202.68 um (x from
+437.28 to 853.92 um), and slice 4 lies above it. The 195 pins of each side
+take 163 um at one pin every second Metal3 track (0.84 um). They are centered
+between the top of H4 and the bottom of H1, from 394 to 557 um above the
+bottom edge of the die.
 
 Clocking
 --------
@@ -459,11 +509,13 @@ rules in reset, given in "Ashore-USBL interface", Reset.
 
 - While ``scan_en`` is high the internal reset is held inactive, so shift
   cannot be disturbed.
-- The two retiming flops are kept out of the scan chains. In capture they
-  follow ``rst_n``, which the tester holds high, so capture cannot clear the
-  design.
-- Full scan in 8 chains (``scan_in[i]`` to ``scan_out[i]``), stitched by
-  placement, about 680 flops a chain.
+- Full scan in 8 chains (``scan_in[i]`` to ``scan_out[i]``) of 799 flops
+  each, stitched by placement.
+- Three flops are kept out of the chains, so 6,392 of the 6,395 are scanned.
+  The two retiming flops follow ``rst_n`` in capture, which the tester holds
+  high, so capture cannot clear the design. The BIST unit's delayed scan
+  enable (``u_bist.scan_en_q``) must be 1 in the first cycle after shift to
+  keep the SRAMs disabled, and in a chain it would hold shift data instead.
 - Shift runs at 25 MHz on ``clk`` (mode ``shift``, 40 ns).
 
 The ``func`` mode holds ``scan_en`` at 0 by case analysis. The ``shift`` mode
@@ -532,6 +584,11 @@ a path across the boundary. The east outputs come straight from registers and
 the west inputs go to registers next to the pins, so either side uses a small
 part of that.
 
+``inst_id`` is registered next to its pins (``inst_id_q``, no reset), and
+the chain decode and the ID register start from that flop. Taken straight
+from the pins, the decode failed setup by 0.70 ns at placement, because the
+4.2 ns budget left too little for 21 cells of logic about 600 um away.
+
 The negative minimum delays allow for 0.2 ns of skew between the clock pins of
 neighbouring instances. With them, hold across the boundary keeps its margin
 whichever neighbour's clock is late. The south pins have 0 ns minimum delay.
@@ -542,7 +599,7 @@ Verification
 The reference model in model/ is bit-exact to "Ashore-USBL interface" and
 writes the test cases into tests/cases/. The self-checking testbench in tb/
 is written from the specification and compares every report and response
-word and the register values with the model.
+word and the register values with the model. It has 11 runs.
 
 .. list-table::
    :header-rows: 1
@@ -552,7 +609,8 @@ word and the register values with the model.
      - Checks
    * - ``test=workload``
      - samples every 3,750 cycles with replies on several codes, reports and
-       registers, busy time, overrun at a shorter interval
+       registers, busy time, overrun at a shorter interval, hold register
+       hand-over
    * - ``test=case,case=detect_basic``
      - one reply detected from a seeded floor
    * - ``test=case,case=window_1_ratio_2``
@@ -571,7 +629,7 @@ word and the register values with the model.
        limit
    * - ``test=regs``
      - reset values, access rules, counters, RATIO clamp, replica loads while
-       stopped and while running
+       stopped, while running and during test access
    * - ``test=reset``
      - reset alone, in mid-packet and in mid-insertion, switch clear, access in
        the first cycle after reset
@@ -581,20 +639,64 @@ word and the register values with the model.
 
 The workload run prints ``FIGURE sweep_cycles N``, the largest busy time seen
 (BUSY). Sign-off reads it as ``bench_sweep_cycles``, which must lie between
-3,584 and 3,750. The RTL is expected to give 3,588. The run also checks that
-no sample overran at 3,750 cycles and that a shorter interval than the figure
-does overrun. Its activity is used for power and IR analysis.
+3,584 and 3,750. The run also checks that no sample overran at 3,750 cycles,
+that a shorter interval than the figure does overrun, and that a sample
+reaching the pins in the cycle before a held sample is written does not
+overrun. Its activity is used for power and IR analysis.
 
 Further checks:
 
 - The SRAM wrappers assert the test select rule in every run.
 - ``scripts/check_floorplan.py`` holds the placed database and the flow
   settings to the floorplan and scan rules (utilization, channels, pin sides
-  and layers, macro orientation, chains, routing layers).
-- Project scripts flush each scan chain in simulation and run a four-state
-  reset simulation in which no control output is unknown after reset.
+  and layers, macro orientation, chains and the flops kept out of them,
+  routing layers).
+- ``scripts/scan_flush.py`` shifts patterns through every chain of the
+  placed netlist and fails on a flop that must stay out of the chains.
+- ``scripts/reset_xcheck.py`` simulates the placed netlist in four states
+  and requires every control output to be known after reset.
 - The ``pair`` check times two abutted instances with the 0.2 ns neighbour
   skew, once with the Liberty models and once flat with both netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 32 30
+
+   * - Result
+     - Figure
+     - Run
+   * - testbench runs
+     - 11 of 11 pass
+     - sign-off bench run
+   * - ``bench_sweep_cycles``
+     - 3,588
+     - sign-off bench run
+   * - mutants caught
+     - 29 of 30, control 20 of 20
+     - sign-off mutant run
+   * - coverage
+     - 99.4% of lines, 98.9% of branches
+     - sign-off coverage run
+   * - setup, ``func``, slow corner
+     - WNS -0.02 ns, ideal clock
+     - placement run
+   * - scan chains
+     - 8 chains of 799 flops, 3 flops kept out
+     - placement run
+   * - four-state reset check
+     - pass, chain outputs known from cycle 36
+     - reset check of the placed netlist
+   * - scan flush
+     - pass, 799 flops delivered on each of 8 chains
+     - scan flush of the placed netlist
+
+The one surviving mutant keeps the detector's ``window_lost`` flag clear when
+a window opens. The flag marks a window that opens while the code's previous
+report is still being formed. No port sequence reaches that case, because a
+report takes about 430 cycles and sweeps start at least 3,585 cycles apart.
+
+The clock tree, routing, extraction, hold repair, IR drop, DRC, LVS, the
+Liberty models and the ``pair`` check have not been run yet.
 
 Targets
 -------
