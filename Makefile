@@ -4,6 +4,7 @@ CONFIG = signoff/usbl.toml
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 .PHONY: all cases bench mutants function early check-floorplan ci
 
