@@ -6,7 +6,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
 
-.PHONY: all cases bench mutants function early check-floorplan ci
+.PHONY: all cases bench mutants function early check-floorplan ci signoff
 
 all: place
 
@@ -31,3 +31,8 @@ check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+# Rebuilds the layout, runs the sign-off command and the project's own checks, and prints one verdict.
+signoff:
+	scripts/signoff.sh

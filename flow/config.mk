@@ -60,3 +60,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # REPORTS
 # The flow's own metric reports take minutes a stage. Timing is reported by scripts/place_timing.tcl instead.
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE AND ROUTING
+include $(FLOW_DIR)/backend.mk

@@ -1,8 +1,10 @@
-include = "signoff/usbl.limits.toml"
+include = ["signoff/usbl.limits.toml", "signoff/usbl.power.toml"]
 design = "design.json"
+# Every time-out is tripled, since the layout checks of a 2.3 mm2 core with 48,000 cells run long.
+patience = 3
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/usbl/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/usbl/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/usbl/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/usbl/base/6_final.gds"
 

@@ -1,0 +1,22 @@
+# CLOCK TREE
+# The kit's fanout limit of 8 applies to the clock nets too, so clusters hold at most 8 sinks. CTS_ARGS
+# replaces the flow's own tree flags, which are therefore repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 8 -distance_between_buffers 200 \
+                  -apply_ndr root_only
+
+# Timing is repaired after the tree in cts_repair.tcl, with the port budgets taken from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export REPAIR_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SETUP_SLACK_MARGIN = 0.05
+# A hold margin of 0.03 ns left nothing at sign-off on this kit. The repair sees estimated wires only.
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+
+# Decap cells break M1.b next to some cells, so the rows are filled with plain fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Builds the layout from the checkout, runs the sign-off command and the project's own checks, and
+# prints one verdict line. A failing own check counts as open when signoff/pending lists its key.
+set -u
+cd "$(dirname "$0")/.."
+
+FINAL=build/flow/results/ihp-sg13g2/usbl/base/6_final.odb
+passed=0
+open=0
+failed=0
+summary=()
+
+listed() {
+  grep -qE "^$1([[:space:]]|$)" signoff/pending 2>/dev/null
+}
+
+check() {
+  local key=$1
+  shift
+  echo "=== $key: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    summary+=("PASS  $key")
+  elif listed "$key"; then
+    open=$((open + 1))
+    summary+=("OPEN  $key (listed in signoff/pending)")
+  else
+    failed=$((failed + 1))
+    summary+=("FAIL  $key")
+  fi
+}
+
+# LAYOUT
+if ! make final; then
+  echo "the flow did not reach the final layout"
+  exit 1
+fi
+
+# SIGN-OFF COMMAND
+signoff run signoff/usbl.toml --out build/signoff/usbl | tee build/signoff_usbl.txt
+verdict=$(tail -1 build/signoff_usbl.txt)
+case "$verdict" in
+  "SIGNOFF PASS"*) summary+=("PASS  signoff") ; passed=$((passed + 1)) ;;
+  "SIGNOFF OPEN"*) summary+=("OPEN  signoff") ; open=$((open + 1)) ;;
+  *) summary+=("FAIL  signoff") ; failed=$((failed + 1)) ;;
+esac
+
+# OWN CHECKS
+check scan_flush make scan-flush NETLIST=$FINAL
+check reset_xcheck make reset-xcheck NETLIST=$FINAL
+check clock_tree make clock-tree
+check abutment make abutment
+check pair make pair
+
+printf '%s\n' "${summary[@]}"
+echo "$passed passed, $failed failed, $open open"
+if [ "$failed" -gt 0 ]; then
+  echo "SIGNOFF FAIL"
+  exit 1
+elif [ "$open" -gt 0 ]; then
+  echo "SIGNOFF OPEN: not signed off"
+else
+  echo "SIGNOFF PASS"
+fi
