@@ -10,24 +10,42 @@ each channel's phase and the unwrapped baseline differences on an in-band
 packet chain. The chip abuts four instances in a row, and the sample bus and
 the chain pass through each of them from west to east.
 
-<img src="runs/usbl_placed.png" width="240" alt="placed layout">
+<img src="runs/usbl_routed.png" width="240" alt="routed layout">
 
-The block is **not signed off**. It is placed, not yet routed. The table gives
-the specification's targets against what has been measured so far.
+The block is **not signed off**. It is routed to GDS and the first full
+sign-off has run. Setup at the slow corner, the electrical limits, LVS at four
+history-bank rails and the two-instance check at the slow corner are still
+open. The table gives the specification's targets against the measured
+figures.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | 120 MHz (8.333 ns) at the slow corner | MEASURED_CLOCK | RUN_CLOCK |
-| Setup and hold, func and shift, slow and fast | met | not yet measured with a clock tree | |
-| Cells | about 31,000 (ceiling 62,000) | 40,169 at `LANES` = 15 | runs/synthesis_count.rst (0919ad3) |
-| Sweep between samples | 3,584 to 3,750 cycles | 3,588 | bench `test=workload` (BENCH_COMMIT) |
-| Clock insertion | at most 2.7 ns | not yet measured | |
-| Clock skew | at most 0.6 ns | not yet measured | |
-| Static IR drop | at most 3% per rail | not yet measured | |
-| Abutment | every east pin on its west pin | not yet measured on the LEF | |
-| Two-instance model check | within 0.25 ns | not yet measured | |
+| Clock, setup in func | 120 MHz (8.333 ns) at the slow corner | WNS -0.68 ns, TNS -8.43 ns (43 endpoints) | first sign-off, routed run B (35e6931) |
+| Hold, both modes | met at the slow and fast corners | -0.004 ns at one input path, fast corner | first sign-off (35e6931) |
+| Cells | about 31,000 (ceiling 62,000) | 40,169 synthesized at `LANES` = 15, 47,974 routed | runs/synthesis_count.rst (0919ad3), routed run B (35e6931) |
+| Sweep between samples | 3,584 to 3,750 cycles | 3,588 | bench `test=workload` (21b5347) |
+| Clock insertion | at most 2.7 ns | 2.40 ns | `make clock-tree` on routed run B (35e6931) |
+| Clock skew | at most 0.6 ns | 0.51 ns slow, 0.32 ns typical, 0.23 ns fast | `make clock-tree` on routed run B (35e6931) |
+| Static IR drop | at most 3% per rail | VDD 0.50%, VSS 0.11% | first sign-off, fed at 100 um chip straps (35e6931) |
+| Abutment | every east pin on its west pin | 195 of 195 pins | `make abutment` on routed run B (35e6931) |
+| Two-instance model check | within 0.25 ns | 0.45 ns at the slow corner on 20 long boundary nets, 0.25 ns typical, 0.12 ns fast | `make pair` on routed run B (35e6931) |
+| Neighbour clock skew of 0.2 ns | positive slack across the boundary | setup 2.22 ns, hold 0.49 ns | `make pair` on routed run B (35e6931) |
 
 Open items are listed in `signoff/pending`, each with its figure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4233d61 with `LANES` = 15. The runs of the
+first full pass call for no further RTL change: the open items are in the
+layout (edge register placement, repair after routing, rails under the history
+banks). The outline is fixed from the synthesized area at 53% starting
+utilization with a height of 1.4 times the width: a core of 1271.04 x
+1780.38 um and a die of 1291.20 x 1803.06 um (2.328 mm2). The testbench covers
+99.4% of the lines and 98.9% of the branches, and 29 of 30 mutants and 20 of
+20 control mutants are caught (one survivor in the detector's lost-window
+logic, which no port sequence reaches). Any later change to the RTL goes
+through an ECO with its own sign-off configuration.
 
 Tools
 -----
@@ -47,7 +65,7 @@ Test command
     make ci
 
 It runs the model's self-checks, `signoff run signoff/usbl.toml --only
-lock,design,bench,mutants`, the flow through global placement, `signoff run
+lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run
 --early` on the placed database, and the floorplan and scan check
 (`scripts/check_floorplan.py`). It ends with a line `N passed, N failed`.
 
@@ -58,7 +76,11 @@ Other targets:
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | runs the testbench through `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/flow` |
+| `make cts`, `make route`, `make final` | clock tree, routing, fill and GDS |
 | `make scan-flush`, `make reset-xcheck` | scan shift through every chain, four-state reset simulation |
+| `make views` | LEF, GDS, Liberty at three corners, netlist, SPEF, SDC and pin order in `build/views` |
+| `make clock-tree`, `make abutment`, `make pair` | insertion and skew, abutment, two-instance model check |
+| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the checks above |
 
 `build/` is a work folder and is never committed.
 
