@@ -1,0 +1,78 @@
+Runs
+====
+
+One row per flow run, on the RTL, constraints and placement flow of commit
+4c8f6f8 (``LANES`` = 15), run on 2026-12-20. Setup is the slow corner and hold the fast corner,
+both in mode ``func``. Up to global routing the figures are from our own
+session on estimated wires, one corner a session. The routed row is from
+sign-off, with extracted parasitics. Area counts every cell but fill, without
+the SRAMs. The records give the causes: "First placement", "Clock tree",
+"Routing" and "First sign-off".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 9 9 9 9 9 17 12
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC markers
+     - Cells, area (um2)
+     - Change
+   * - place F
+     - placement
+     - -0.02
+     - -0.04
+     - -0.44 (ideal clock, slow)
+     - 0 (outside the flow)
+     -
+     - 42,956, 729,822
+     - "First placement", run F
+   * - cts A
+     - clock tree
+     - -0.65
+     - -12.2
+     - -0.03
+     -
+     -
+     - 47,888, 870,948
+     - tree with a buffer every 100 um
+   * - grt A
+     - first global route, stopped
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - flat adjustment of 0.3
+   * - cts B
+     - clock tree
+     - -0.49
+     - -13.2
+     - -0.05
+     -
+     -
+     - 47,349, 851,598
+     - buffer every 200 um
+   * - grt B
+     - global route
+     - -0.36
+     - -21.5
+     - -0.01
+     - 0
+     -
+     - 47,925, 858,231
+     - per-layer adjustments, antenna repair
+   * - route B
+     - GDS, full sign-off
+     - -0.68
+     - -8.43
+     - -0.004
+     - 0
+     - 1 (NW.b1), 4 LVS faults
+     - 47,974, 858,498
+     - detailed routing, fill, GDS
