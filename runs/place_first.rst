@@ -246,6 +246,18 @@ its final report. The placement hooks now run ``global_connect`` after adding
 cells, the floorplan check counts such pins, and the rerun placed the same
 cells with the same timing.
 
+Floorplan check on bad inputs
+-----------------------------
+
+``scripts/check_floorplan.py`` was run on three bad inputs, made in scratch
+copies and not kept. Each failed with exit code 1:
+
+* a copy of the global-placement database with H4 rotated R90, moved and
+  unfixed failed on orientation, placement, keep-outs and the pin band
+* ``flow/config.mk`` with ``MAX_ROUTING_LAYER = TopMetal1`` failed the
+  flow-settings item
+* the run F database from before the supply fix failed on supply pins
+
 Not checked
 -----------
 
