@@ -14,9 +14,8 @@ the chain pass through each of them from west to east.
 
 The block is **not signed off**. It is routed to GDS and the first full
 sign-off has run. Setup at the slow corner, the electrical limits, one DRC
-marker, LVS at four
-history-bank rails and the two-instance check at the slow corner are still
-open. The table gives the specification's targets against the measured
+marker, LVS at four history-bank rails and the two-instance check at the slow
+corner are still open. The table gives the specification's targets against the measured
 figures.
 
 | Target | Specification | Measured | Run (commit) |
