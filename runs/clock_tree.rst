@@ -163,8 +163,15 @@ What the tree still does wrong
 * A gated flop arrives up to 0.3 ns after the ungated ones, the delay of the
   gate and its own small tree. The worst setup path of run A (register bank
   to sequencer) is one such pair.
+* The register tree starts behind three delay buffers (``delaybuf_79_clk``
+  to ``delaybuf_81_clk``, about 0.5 ns at the slow corner) that the tool
+  adds to match it to the SRAM and gate tree. That tree therefore sets the
+  insertion of every flop.
+* Small gated trees get no branch buffers within the 200 um buffer distance,
+  so ``clkbuf_0_u_detector.pipe_clk`` drives 32 leaf buffers against the
+  fanout limit of 8 ("First sign-off").
 * The trunk from the corner has no non-default rule beyond the root nets, and
-  no hand-placed buffers.
+  no hand-placed buffers. The planned trunk and H-tree stay open.
 
 The next tree should limit the macro clusters' diameter, so that each SRAM
 gets a leaf buffer near its pin, and start the gated branches earlier. Both

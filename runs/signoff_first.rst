@@ -128,8 +128,14 @@ Clock fanout (4 pins)
     ``clkbuf_0_u_detector.pipe_clk`` drives 32 and ``clkbuf_0_u_bearing.phase_clk``
     16 leaf buffers. With a buffer every 200 um the tree builder puts no
     buffer on the short branches of these small gated trees (``CTS-0100 Leaf
-    buffers 0``). The other two pins are data registers (``u_cordic.x[1]``,
-    ``u_regs.ratio_q[1]``) with 15 and 14 loads.
+    buffers 0``). The other two are buffers that the repair itself inserted,
+    ``load_slew7238`` with 13 loads and ``wire7789`` with 9. Antenna diodes are
+    not counted as fanout here.
+
+Ports without a buffer (2)
+    ``scan_in[5]`` and ``scan_in[6]`` reach their first scan flop directly. The
+    scan stitching after placement connected the flop's scan input to a port
+    that had no port buffer.
 
 Hold, fast corner (-0.004 ns, one endpoint in each mode)
     ``scan_in[5]`` to ``u_chain.quiet_q[11]``, an input path. The flow repaired
@@ -144,11 +150,22 @@ LVS at the history banks (4 faults)
     H0 to H3 sit exactly on a row boundary, and H4 and the replica SRAM do
     not, which is why they are clean.
 
+N-well spacing above H4 (1 marker)
+    Row 51 is flipped, so its cells' N-well lies along its bottom edge,
+    1.44 um above the top edge of the mirrored H4. At (645.60, 203.32) a hold
+    cell (``hold10713``, sg13g2_dlygate4sd3_1) leaves less than the 1.8 um of
+    P-well that NW.b1 needs to the macro's own N-well.
+
+Record
+    ``runs/signoff.csv`` does not exist. We left the figures unrecorded,
+    because recording now would hold later runs to a failing layout.
+
 Next
 ----
 
 * Pull H0 to H3 off the row boundary (or cut the last row under them) so that
-  no rail reaches into a macro, in the floorplan scripts.
+  no rail reaches into a macro, and keep the first row above H4 free of
+  cells, in the floorplan scripts.
 * Repair with extracted parasitics after detailed routing (one ECO round:
   extraction, ``repair_design``, ``repair_timing``, incremental global and
   detailed routing), which sees the real bus coupling.
