@@ -12,7 +12,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/clock_fanout.tcl
-export SETUP_SLACK_MARGIN = 0.05
+# The same 90th-percentile spread of extracted load over the estimate is kept as setup margin.
+export SETUP_SLACK_MARGIN = 0.1
 # A hold margin of 0.03 ns left nothing at sign-off on this kit. The repair sees estimated wires only.
 export HOLD_SLACK_MARGIN = 0.1
 

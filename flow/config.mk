@@ -62,6 +62,16 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/edge_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
+# REPAIR
+# Wire parasitics fitted to the extracted run C (parasitics.tcl), in place of the kit's set, which gives
+# Metal5 less than half of its extracted capacitance.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+# The fit still leaves the neighbours of single nets: on run C, nets of 100 um and more extracted up to 1.18
+# times their routed-length estimate at the 90th percentile (scripts/rc_fit.py), so repair_design keeps 20%
+# below the capacitance and slew limits.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
 # REPORTS
 # The flow's own metric reports take minutes a stage. Timing is reported by scripts/place_timing.tcl instead.
 export SKIP_REPORT_METRICS = 1

@@ -67,6 +67,64 @@ if { [llength $stacked] } {
   repair_timing -setup -repair_tns 100 -skip_buffering
 }
 
+# SIGNAL FANOUT
+# repair_design buffers the common controls of an SRAM's bit columns with one buffer for every pin
+# of the macro (13 and 9 loads on the replica in run C), over the kit's fanout limit of 8. Every signal net
+# over the limit is split into groups of at most 8 neighbouring loads, each behind an sg13g2_buf_4 at the
+# group's centroid. Antenna diodes are not loads.
+proc fanout_groups { loads limit } {
+  set groups [expr { int(ceil(double([llength $loads]) / $limit)) }]
+  if { $groups <= 1 } {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $loads]
+  set first_size [expr { round(double([llength $loads]) * ($groups / 2) / $groups) }]
+  return [concat [fanout_groups [lrange $sorted 0 [expr { $first_size - 1 }]] $limit] \
+    [fanout_groups [lrange $sorted $first_size end] $limit]]
+}
+
+proc signal_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  return $loads
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set pending {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL" } {
+    lappend pending [$net getName]
+  }
+}
+# A driver with more than 64 loads is still over the limit after one split, and is split again.
+while { [llength $pending] } {
+  set net [$block findNet [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  set loads [signal_loads $net]
+  if { [llength $loads] + [llength [$net getBTerms]] <= 8 } {
+    continue
+  }
+  set groups [fanout_groups $loads 8]
+  foreach group $groups {
+    set pins [lmap load $group { sta::find_pin "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]" }]
+    set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] / double($dbu) }]
+    set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] / double($dbu) }]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+      -buffer_name fanout_split -net_name fanout_split
+  }
+  utl::info FLW 942 "Net [$net getName] split: [llength $loads] loads behind [llength $groups] buffers."
+  lappend pending [$net getName]
+}
+
 # LEGALIZE
 detailed_placement
 check_placement
