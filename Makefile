@@ -3,6 +3,7 @@ SIGNOFF ?= signoff
 CONFIG = signoff/usbl.toml
 
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 include scripts/views.mk
 

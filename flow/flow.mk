@@ -8,6 +8,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES)
 
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usbl/base
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usbl/eco
 
 .PHONY: synth floorplan global-place place cts grt route final place-timing place-picture route-picture
 
@@ -92,7 +93,7 @@ place-picture: $(FLOW_RESULTS)/3_place.odb
 	klayout -zz -r scripts/layout_picture.py -rd design=$(FLOW_WORK)/usbl_placed.def \
 	  -rd png=$(FLOW_WORK)/usbl_placed.png -rd lefs="$(PICTURE_LEFS)"
 
-route-picture: $(FLOW_RESULTS)/6_final.odb
+route-picture: $(ECO_RESULTS)/6_final.odb
 	echo "read_db $<; write_def $(FLOW_WORK)/usbl_routed.def" | openroad -no_init -no_splash -exit
 	klayout -zz -r scripts/layout_picture.py -rd design=$(FLOW_WORK)/usbl_routed.def \
 	  -rd png=$(FLOW_WORK)/usbl_routed.png -rd lefs="$(PICTURE_LEFS)"

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-FINAL=build/flow/results/ihp-sg13g2/usbl/base/6_final.odb
+FINAL=build/flow/results/ihp-sg13g2/usbl/eco/6_final.odb
 passed=0
 open=0
 failed=0
@@ -31,7 +31,7 @@ check() {
 }
 
 # LAYOUT
-if ! make final; then
+if ! make final || ! make eco; then
   echo "the flow did not reach the final layout"
   exit 1
 fi

@@ -1,9 +1,9 @@
 # HAND-OFF VIEWS AND CHECKS
 # VIEWS_SPEF may name one nominal SPEF of VIEWS_ODB. Left empty, the parasitics are extracted from the
 # routed database, or estimated at placement (and flagged) when it has no wires.
-FLOW_RESULTS ?= build/flow/results/ihp-sg13g2/usbl/base
-VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+ECO_RESULTS ?= build/flow/results/ihp-sg13g2/usbl/eco
+VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(ECO_RESULTS)/6_final.gds
 VIEWS_SPEF ?=
 VIEWS_OUT ?= build/views
 PAIR_OUT ?= build/pair

@@ -1,0 +1,408 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+proc step_done { label } {
+  set now [clock seconds]
+  utl::info FLW 951 "$label took [expr { $now - $::step_start }] s."
+  set ::step_start $now
+}
+
+proc report_state { label } {
+  foreach corner { slow fast } {
+    set scene [sta::find_scene $corner]
+    utl::info FLW 952 [format "%s, %s: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.3f ns" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  tee -quiet -variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  set counts { slew 0 capacitance 0 fanout 0 }
+  set check ""
+  foreach line [split $text "\n"] {
+    regexp {^max (slew|capacitance|fanout)} $line -> check
+    if { [string match "*VIOLATED*" $line] } {
+      dict incr counts $check
+    }
+  }
+  utl::info FLW 953 "$label: pins over the limits: [dict get $counts slew] slew, [dict get $counts capacitance]\
+    capacitance, [dict get $counts fanout] fanout (antenna diodes counted as loads)."
+}
+
+proc placement_state { } {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins { } {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] } {
+      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    }
+  }
+  return $pins
+}
+
+# A pin that the router finds without an access point (DRT-1231) sits on an untouched net next to the
+# edit, and a marker that the router leaves is against wires that it keeps. The wires of those nets are
+# removed and the router runs again.
+# The router also checks the non-default spacing of the clock trunk and the tree's root nets against the
+# rails and cells beside them, rips those wires up and routes them again. In the first ECO of run D that
+# left clk_trunk_net_3 open. The rule is lifted from every routed net while the router runs, so that it
+# keeps those wires as they are, and nets without wires are routed with their rule.
+proc route { } {
+  set block [ord::get_db_block]
+  set lifted {}
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" } {
+      lappend lifted $net [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  set log $::env(LOG_DIR)/6_0_eco_route.log
+  set markers $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt
+  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
+    file delete $markers
+    set failed [catch { tee -file $log [list detailed_route -output_drc $markers -droute_end_iter 64 -verbose 1] } message]
+    if { $failed && ![string match "*DRT-1231*" $message] } {
+      error $message
+    }
+    set text ""
+    if { [file exists [expr { $failed ? $log : $markers }]] } {
+      set stream [open [expr { $failed ? $log : $markers }]]
+      set text [read $stream]
+      close $stream
+    }
+    set count [regexp -all {violation type} $text]
+    set nets {}
+    foreach { match name } [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set iterm [$block findITerm $name]
+      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+    foreach { match name } [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        lappend nets $net
+      }
+    }
+    if { !$failed && $count == 0 } {
+      foreach { net rule } $lifted {
+        $net setNonDefaultRule $rule
+      }
+      return
+    }
+    if { ![llength $nets] } {
+      utl::error FLW 956 "Detailed routing left $count markers on no signal net."
+    }
+    foreach net [lsort -unique $nets] {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::warn FLW 954 "Detailed routing [expr { $failed ? {stopped with DRT-1231} : {left markers} }]:\
+      [llength [lsort -unique $nets]] nets are routed again."
+  }
+  utl::error FLW 955 "Detailed routing is not clean after three attempts."
+}
+
+set ::step_start [clock seconds]
+
+# ROUTED DATABASE
+read_db $::env(ECO_BASE_ODB)
+set block [ord::get_db_block]
+
+# NET NAMES
+# insert_buffer with the same -buffer_name and -net_name gives a buffer and its output net one name, which
+# a Verilog netlist can't hold (the fanout split of place_repair.tcl). Such nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] ne "NULL" } {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+utl::info FLW 964 "$renamed nets that shared a cell's name renamed."
+set renamed_odb $::env(OBJECTS_DIR)/6_0_eco_renamed.odb
+write_db $renamed_odb
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# EXTRACTION
+# OpenRCX runs in a session of its own, so that the wires that the router reads back are not reordered by
+# it. The kit's rules (RCX_RULES) are nominal. Capacitance is scaled by 1.12 at the slow corner and by 0.88
+# at the fast one, the factors that sign-off applies to the same rules.
+set nominal_spef $::env(OBJECTS_DIR)/6_0_eco_nominal.spef
+set commands [list "read_db $renamed_odb" "define_process_corner -ext_model_index 0 X" \
+                "extract_parasitics -ext_model_file $::env(RCX_RULES)" "write_spef $nominal_spef" exit]
+exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) << [join $commands "\n"] >@ stdout 2>@ stderr
+set stream [open $nominal_spef]
+set nominal [read $stream]
+close $stream
+foreach { corner scale } { slow 1.12 fast 0.88 } {
+  set spef $::env(OBJECTS_DIR)/6_0_eco_$corner.spef
+  set stream [open $spef w]
+  puts -nonewline $stream [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
+  close $stream
+  read_spef -corner $corner $spef
+}
+unset nominal
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival, so the SDC is read once the tree is annotated.
+set ::clock_tree_built 1
+source $::env(REPAIR_SDC)
+set_propagated_clock [all_clocks]
+set_max_fanout 8 [current_design]
+
+# Nets that the repair creates or changes get no extracted parasitics. They are estimated from placement
+# with the wire values of LAYER_PARASITICS_FILE, and every other net keeps its extracted ones.
+est::set_parasitics_src placement
+report_state "Base"
+step_done "Loading and extraction"
+
+# REPAIR
+remove_fillers
+set before_placement [placement_state]
+set before_pins [net_pins]
+
+# The base guides are loaded as the global router's routes, so that the incremental route sees their usage.
+grt::have_routes
+global_route -start_incremental
+
+# SRAM CLOCK PINS
+# The tree builder balances each SRAM clock pin with a chain of delay buffers, and on H1 the chain ends
+# after the latest flop, which sets the skew at the slow corner (0.606 ns in run D). An SRAM clock pin that
+# arrives after every flop is moved up its chain, past single-load buffers, to the first point that
+# arrives no later than the latest flop. The bypassed buffers are removed.
+proc late_arrival { pin } {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr { [$path arrival] * 1e9 }]
+}
+
+sta::worst_slack_cmd max
+set latest_flop 0
+set macro_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+    lappend macro_clock_pins $pin
+  } else {
+    set latest_flop [expr { max($latest_flop, [late_arrival $pin]) }]
+  }
+}
+foreach pin $macro_clock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set arrival [late_arrival $pin]
+  set bypassed {}
+  set net [$iterm getNet]
+  while { $arrival > $latest_flop } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [llength [$net getITerms]] != 2 } {
+      break
+    }
+    set buffer [$driver getInst]
+    set cell [sta::find_liberty_cell [[$buffer getMaster] getName]]
+    if { $cell eq "NULL" || ![$cell is_buffer] } {
+      break
+    }
+    set input [$buffer findITerm A]
+    lappend bypassed $buffer
+    set net [$input getNet]
+    set arrival [late_arrival [sta::find_pin [$input getName]]]
+  }
+  if { ![llength $bypassed] } {
+    continue
+  }
+  utl::info FLW 965 [format "%s: %.3f ns against %.3f ns at the latest flop, %d buffers bypassed, now %.3f ns." \
+    [$iterm getName] [late_arrival $pin] $latest_flop [llength $bypassed] $arrival]
+  $iterm disconnect
+  $iterm connect $net
+  foreach buffer $bypassed {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# The clock tree stays as built: its nets and buffers are held. Clock gates stay free, so that their
+# enable nets can still be repaired.
+set held {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  lappend held $net
+  set driver [$net getFirstOutput]
+  if { $driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]] } {
+    lappend held [$driver getInst]
+  }
+}
+
+foreach object $held {
+  $object setDoNotTouch 1
+}
+
+# SRAM INPUT HOLD
+# repair_timing fixes some SRAM input hold misses through buffers on other branches of a shared net, and
+# judges them on that net's estimated wires. The routed wires undid it in the first ECO of run D
+# (A_BIST_DIN[3] of H3 went from -0.011 to +0.051 ns in the session and stayed at -0.012 ns at sign-off).
+# Every SRAM input under the hold margin on extracted wires gets a delay cell at its pin first.
+set hold_margin 0.05
+sta::redirect_string_begin
+report_checks -path_delay min -format end -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1
+set text [sta::redirect_string_end]
+set dbu [$block getDbUnitsPerMicron]
+set delayed 0
+foreach line [split $text "\n"] {
+  if { ![regexp {^(\S+) \((RM_\S+)\)} $line -> name] } {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if { $pin eq "NULL" || $pin eq "" } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name hold_sram -net_name hold_sram_net
+  incr delayed
+}
+utl::info FLW 967 "$delayed SRAM inputs under the hold margin of $hold_margin ns got a delay cell at the pin."
+
+# Buffer removal would merge two routed nets, and the global router then fails on their merged route.
+# The margins are small, so that the repair touches only the few endpoints that the routed layout misses.
+repair_timing -setup -setup_margin 0.04 -repair_tns 100 -skip_buffer_removal -match_cell_footprint
+step_done "repair_timing -setup"
+
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+foreach object $held {
+  $object setDoNotTouch 0
+}
+report_state "After repair_timing"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+step_done "repair_timing -hold"
+
+# LEGALIZE
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before_placement $name]
+       && [dict get $before_placement $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+step_done "detailed_placement"
+
+# ROUTE
+# Wires are removed from every net whose pins changed, and from every net of a new, moved or resized cell.
+set after_placement [placement_state]
+set after_pins [net_pins]
+set changed_cells {}
+dict for { name state } $after_placement {
+  if { ![dict exists $before_placement $name] || [dict get $before_placement $name] ne $state } {
+    dict set changed_cells $name 1
+  }
+}
+# The resizer has already removed the wires of the nets that it edited.
+set rerouted 0
+set unrouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  if { [$net getWire] eq "NULL" } {
+    incr unrouted
+    continue
+  }
+  set name [$net getName]
+  set changed [expr { ![dict exists $before_pins $name] || [dict get $before_pins $name] ne [dict get $after_pins $name] }]
+  foreach iterm [$net getITerms] {
+    if { [dict exists $changed_cells [[$iterm getInst] getName]] } {
+      set changed 1
+    }
+  }
+  if { $changed } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 958 "[dict size $changed_cells] cells new, moved or resized, $unrouted nets without wires after\
+  the repair and $rerouted more to route again."
+
+global_route -end_incremental
+set unguided 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" && ![llength [$net getGuides]] && [$net getTermCount] > 1 } {
+    incr unguided
+  }
+}
+if { $unguided } {
+  utl::error FLW 960 "$unguided nets to route have no guides."
+}
+step_done "global_route -end_incremental"
+
+# Wires are compared by their count of shapes and encoded length, to see which the router rewrote.
+set lengths {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    dict set lengths [$net getName] [list [[$net getWire] count] [[$net getWire] length]]
+  }
+}
+route
+set moved {}
+dict for { name length } $lengths {
+  set wire [[$block findNet $name] getWire]
+  if { $wire eq "NULL" || [list [$wire count] [$wire length]] ne $length } {
+    lappend moved $name
+  }
+}
+utl::info FLW 966 "The router changed [llength $moved] of the wires that it was given: [lrange $moved 0 19]"
+step_done "detailed_route"
+
+# ANTENNAS
+# The rerouted nets break the antenna rule again in places. Each round of repair costs a detailed route,
+# and run C needed five.
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < 5 } {
+  repair_antennas
+  route
+  incr antenna_rounds
+}
+step_done "Antenna repair, $antenna_rounds rounds"
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+step_done "Fill"
+
+# RESULT
+if { [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log] } {
+  utl::error FLW 963 "Antenna violations remain after $antenna_rounds rounds of repair."
+}
+if { ![design_is_routed -verbose] } {
+  utl::error FLW 959 "The ECO left unrouted nets."
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
