@@ -187,14 +187,14 @@ The Makefile builds all of them from a clean checkout.
 Measured on the routed layout
 -----------------------------
 
-The figures below are from the second routed run (run C). Timing closure is
-still open, so the Liberty models will change once setup, hold and the
-electrical limits are met:
+The figures below are from the third routed run (run D) after its post-route
+ECO, which meets timing and the electrical limits at every corner:
 
-- clock insertion 2.56 ns at the slow corner with extracted parasitics and
-  the 5% late derate, skew 0.55 ns (slow), 0.34 ns (typical) and 0.25 ns
+- clock insertion 2.62 ns at the slow corner with extracted parasitics and
+  the 5% late derate, skew 0.58 ns (slow), 0.36 ns (typical) and 0.25 ns
   (fast)
-- static IR drop 0.12% on VDD and 0.71% on VSS, fed at the chip strap pitch
+- static IR drop 0.15% on VDD and 0.70% on VSS, fed at the chip strap pitch
 - the Liberty models agree with flat timing of two abutted instances within
-  0.11 ns at every corner, and paths across the abutment keep positive slack
-  with 0.2 ns of neighbour skew either way
+  0.12 ns at every corner, and paths across the abutment keep positive slack
+  (at least 2.54 ns setup and 0.68 ns hold) with 0.2 ns of neighbour skew
+  either way

@@ -508,6 +508,10 @@ are measured by a project script.
 
 SRAM clock pins are balanced with the flops and get no planned lead. The read
 path keeps 0.7 ns without a lead, and a lead would use up the skew target.
+The tree builder balances each SRAM clock pin with a chain of delay buffers.
+Where that chain ends after the latest flop, the post-route ECO moves the pin
+up the chain to the first buffer that arrives no later than the latest flop
+(one buffer on H1 in run D).
 
 Clock gates (sg13g2_slgcp_1 behind ``usbl_clock_gate``, test enable on
 ``scan_en``) sit on the banks that load rarely: sample hold, results, peaks,

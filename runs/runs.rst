@@ -8,7 +8,10 @@ session on estimated wires, one corner a session. The routed row is from
 sign-off, with extracted parasitics. Area counts every cell but fill, without
 the SRAMs. The records give the causes: "First placement", "Clock tree",
 "Routing", "First sign-off" and "Second pass". Run C is on the flow of
-commits 60ce246 and 02ce328, run on 2026-12-20 and 21.
+commits 60ce246 and 02ce328, run on 2026-12-20 and 21. Run D is on the flow of
+commit 6828900 with the post-route ECO stage of the final row, run on
+2026-12-21; its rows up to global routing are the flow's own figures with the
+fitted wire parasitics ("Third pass").
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +116,48 @@ commits 60ce246 and 02ce328, run on 2026-12-20 and 21.
      - 0, LVS clean
      - 47,436
      - detailed routing with five antenna rounds, fill, GDS
+   * - place D
+     - placement
+     - +0.012
+     - 0.00
+     -
+     -
+     -
+     -
+     - repair against fitted wire parasitics, signal nets split to 8 loads
+   * - cts D
+     - clock tree
+     - +0.106
+     - 0.00
+     - +0.100
+     -
+     -
+     -
+     - 2,055 hold buffers
+   * - grt D
+     - global route
+     - +0.057
+     - 0.00
+     - +0.100
+     - 0
+     -
+     -
+     - setup margin 0.1 ns
+   * - route D
+     - GDS, sign-off stopped before DRC
+     - -0.005
+     - -0.00
+     - -0.011
+     - 0
+     - 0
+     - 47,404 (netlist count)
+     - detailed routing with two antenna rounds, fill, GDS
+   * - eco D
+     - post-route ECO, GDS, full sign-off
+     - +0.094
+     - 0.00
+     - +0.044
+     - 0
+     - 0, LVS clean
+     - 47,880
+     - SIGNOFF PASS; delay cells at SRAM inputs, one SRAM clock pin moved up its chain, 18 hold buffers

@@ -12,35 +12,38 @@ the chain pass through each of them from west to east.
 
 <img src="runs/usbl_routed.png" width="240" alt="routed layout">
 
-The block is **not signed off**. It is routed to GDS and has been through two
-full sign-offs. The second (run C) has LVS clean, the two-instance check within
-its limit and the clock trunk of the plan built. Setup at the slow corner, hold
-at two BIST inputs of a history bank, and the slew, capacitance and fanout
-limits are still open, all on nets that extract at up to twice the flow's
-estimate. The table gives the specification's targets against the measured
-figures.
+The block is **signed off** at the customer's targets. It is routed to GDS
+through a post-route ECO stage, and the third full sign-off (run D with its
+ECO) ended `SIGNOFF PASS usbl: 29 passed`, with setup and hold met at every
+corner, no slew, capacitance or fanout miss, LVS and DRC clean, and the
+project's own checks passing. `signoff/pending` is empty. The table gives the
+specification's targets against the measured figures. Run D was built from
+the flow of commit 6828900 and its ECO from commit 11b5dde.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock, setup in func | 120 MHz (8.333 ns) at the slow corner | WNS -0.77 ns, TNS -7.61 ns (40 endpoints) | sign-off of run C (02ce328) |
-| Hold, both modes | met at the slow and fast corners | -0.007 ns at two BIST inputs of H3, fast corner | sign-off of run C (02ce328) |
-| Cells | about 31,000 (ceiling 62,000) | 40,169 synthesized at `LANES` = 15, 47,436 in the routed netlist | runs/synthesis_count.rst (0919ad3), run C (02ce328) |
+| Clock, setup in func | 120 MHz (8.333 ns) at the slow corner | met, WNS +0.094 ns | sign-off of run D after the ECO (11b5dde) |
+| Hold, both modes | met at the slow and fast corners | met, WNS +0.044 ns at the fast corner | sign-off of run D after the ECO (11b5dde) |
+| Cells | about 31,000 (ceiling 62,000) | 40,169 synthesized at `LANES` = 15, 47,880 placed | runs/synthesis_count.rst (0919ad3), run D (11b5dde) |
 | Sweep between samples | 3,584 to 3,750 cycles | 3,588 | bench `test=workload` (21b5347) |
-| Clock insertion | at most 2.7 ns | 2.56 ns | `make clock-tree` on run C (02ce328) |
-| Clock skew | at most 0.6 ns | 0.55 ns slow, 0.34 ns typical, 0.25 ns fast | `make clock-tree` on run C (02ce328) |
-| Static IR drop | at most 3% per rail | VDD 0.12%, VSS 0.71% | sign-off of run C, fed at 100 um chip straps (02ce328) |
-| Abutment | every east pin on its west pin | 195 of 195 pins | `make abutment` on run C (02ce328) |
-| Two-instance model check | within 0.25 ns | 0.11 ns slow, 0.09 ns typical, 0.08 ns fast | `make pair` on run C (02ce328) |
-| Neighbour clock skew of 0.2 ns | positive slack across the boundary | setup 1.84 ns, hold 0.66 ns | `make pair` on run C (02ce328) |
+| Clock insertion | at most 2.7 ns | 2.62 ns | `make clock-tree` on run D after the ECO (11b5dde) |
+| Clock skew | at most 0.6 ns | 0.58 ns slow, 0.36 ns typical, 0.25 ns fast | `make clock-tree` on run D after the ECO (11b5dde) |
+| Static IR drop | at most 3% per rail | VDD 0.15%, VSS 0.70% | sign-off of run D after the ECO, fed at 100 um chip straps (11b5dde) |
+| Power | no limit | 60.7 mW on the workload at the typical corner | sign-off of run D after the ECO (11b5dde) |
+| Abutment | every east pin on its west pin | 195 of 195 pins | `make abutment` on run D after the ECO (11b5dde) |
+| Two-instance model check | within 0.25 ns | 0.12 ns slow, 0.09 ns typical, 0.08 ns fast | `make pair` on run D after the ECO (11b5dde) |
+| Neighbour clock skew of 0.2 ns | positive slack across the boundary | setup 2.54 ns, hold 0.68 ns | `make pair` on run D after the ECO (11b5dde) |
 
-Open items are listed in `signoff/pending`, each with its figure.
+The plan's skew target of 0.35 ns is missed at the slow corner, where the
+skew is 0.58 ns against the 0.6 ns limit. The sign-off figures are recorded
+in `runs/signoff.csv`, written by `signoff run --record` on run D after the
+ECO. Any item left open would stand in `signoff/pending` with its figure.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 4233d61 with `LANES` = 15. The runs since
-call for no further RTL change: the open items are in the layout (repair
-after routing). The outline is fixed from the synthesized area at 53% starting
+called for no further RTL change: every fix was in the layout flow. The outline is fixed from the synthesized area at 53% starting
 utilization with a height of 1.4 times the width: a core of 1271.04 x
 1780.38 um and a die of 1291.20 x 1803.06 um (2.328 mm2). The testbench covers
 99.4% of the lines and 98.9% of the branches, and 29 of 30 mutants and 20 of
@@ -78,6 +81,7 @@ Other targets:
 | `make bench` | runs the testbench through `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/flow` |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill and GDS |
+| `make eco` | the post-route ECO on extracted parasitics, and its GDS (`build/flow/results/ihp-sg13g2/usbl/eco`) |
 | `make scan-flush`, `make reset-xcheck` | scan shift through every chain, four-state reset simulation |
 | `make views` | LEF, GDS, Liberty at three corners, netlist, SPEF, SDC and pin order in `build/views` |
 | `make clock-tree`, `make abutment`, `make pair` | insertion and skew, abutment, two-instance model check |
