@@ -1,9 +1,9 @@
 Third pass
 ==========
 
-Run D takes the layout of run C through the flow again from placement, with
-the repair steps working on wire parasitics fitted to run C's extraction, and then through
-the post-route ECO stage. The flow's inputs are commit 6828900 and the ECO's
+Run D takes the design through the flow again from synthesis, since the
+flow configuration changed, with the repair steps working on wire parasitics
+fitted to run C's extraction, and then through the post-route ECO stage. The flow's inputs are commit 6828900 and the ECO's
 commit 11b5dde, run on 2026-12-21 with 8 threads. The group lines of the
 final sign-off are in ``runs/signoff_eco_D.txt``.
 
