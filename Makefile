@@ -34,6 +34,8 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Rebuilds the layout, runs the sign-off command and the project's own checks, and prints one verdict.
+# Rebuilds the layout, runs the sign-off command and the project's own checks. RELEASE=1 runs the command
+# with --release.
+RELEASE ?= 0
 signoff:
-	scripts/signoff.sh
+	RELEASE=$(RELEASE) scripts/signoff.sh

@@ -356,10 +356,16 @@ the ``inst_id`` register and the scan ports.
 Sizes
 ~~~~~
 
-The outline comes from the synthesized cells and the macros at 53% starting
-utilization, and the core is 1.4 times as tall as it is wide. The floorplan
-script derives it from the scan netlist after the synthesis buffers are
-removed, because placement buffers the nets again from their real lengths.
+The outline was sized at RTL freeze from the synthesized cells and the
+macros at 53% starting utilization, with the core 1.4 times as tall as it is
+wide. The cell area is that of the scan netlist after the synthesis buffers
+are removed, because placement buffers the nets again from their real
+lengths. Since RTL freeze the core (1,271.04 x 1,780.38 um) and the die
+(1,291.20 x 1,803.06 um) are fixed figures in the flow settings, because the
+chip's floorplan and the abutment depend on them, and a new synthesis result
+must not move them. The floorplan check fails when the outline differs from
+these figures and reports the utilization that the placed design reaches
+against the 53% start.
 
 .. list-table::
    :header-rows: 1
@@ -508,10 +514,13 @@ are measured by a project script.
 
 SRAM clock pins are balanced with the flops and get no planned lead. The read
 path keeps 0.7 ns without a lead, and a lead would use up the skew target.
-The tree builder balances each SRAM clock pin with a chain of delay buffers.
-Where that chain ends after the latest flop, the post-route ECO moves the pin
-up the chain to the first buffer that arrives no later than the latest flop
-(one buffer on H1 in run D).
+The tree builder balances each SRAM clock pin and each gated tree with chains
+of delay buffers. After the tree is built, the clock-tree stage trims it on
+estimated wires at the slow corner. The latest sink loses the delay buffer
+nearest to it whose removal leaves every sink below it no earlier than the
+earliest sink, and the earliest sink's largest subtree that stays below the
+latest gets one more buffer, until the spread is 0.25 ns or neither move
+applies. The routed database then meets the skew limit without an ECO.
 
 Clock gates (sg13g2_slgcp_1 behind ``usbl_clock_gate``, test enable on
 ``scan_en``) sit on the banks that load rarely: sample hold, results, peaks,

@@ -8,7 +8,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -distance_between_buffers 300 -apply_ndr root_only
 
 # Timing is repaired after the tree in cts_repair.tcl, with the port budgets taken from the built tree.
-# clock_fanout.tcl first splits the clock nets that the tree leaves over 8 loads, then sources cts_repair.tcl.
+# clock_fanout.tcl first splits the clock nets that the tree leaves over 8 loads, clock_balance.tcl trims the
+# tree's delay chains, and cts_repair.tcl repairs.
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/clock_fanout.tcl

@@ -76,4 +76,5 @@ while { [llength $pending] } {
 }
 global_connect
 
+source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] cts_repair.tcl]

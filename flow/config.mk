@@ -39,8 +39,10 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-export OUTLINE_UTILIZATION = 0.53
-export OUTLINE_ASPECT = 1.4
+# The outline is frozen at RTL freeze for the chip's row of four abutted instances. It was sized for 53%
+# starting utilization at 1.4 times as tall as wide, with a margin of 21 sites and 3 rows for the edge pins.
+export CORE_AREA = 10.08 11.34 1281.12 1791.72
+export DIE_AREA = 0 0 1291.20 1803.06
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -51,8 +53,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
-# Timing-driven global placement stays off, as the known working setup for scan on this kit.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement. On run D's floorplan it left +0.21 ns of setup slack at the slow corner with
+# the fitted wire values before repair, against -0.61 ns without, with 3% less wire, no overflow at global
+# route and the same 8 scan chains of 799 flops. It adds about 3 minutes at 4 threads.
+export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60                  # the slices' planned local density
 # The ports are buffered by port_buffers.tcl, and edge_cells.tcl holds the port buffers and edge registers
 # at their pins through global placement and legalization.

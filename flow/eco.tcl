@@ -118,18 +118,16 @@ read_db $::env(ECO_BASE_ODB)
 set block [ord::get_db_block]
 
 # NET NAMES
-# insert_buffer with the same -buffer_name and -net_name gives a buffer and its output net one name, which
-# a Verilog netlist can't hold (the fanout split of place_repair.tcl). Such nets are renamed.
-set renamed 0
+# A net that shares a cell's name can't be written to a Verilog netlist.
+set shared {}
 foreach net [$block getNets] {
   if { [$block findInst [$net getName]] ne "NULL" } {
-    $net rename "[$net getName]_net"
-    incr renamed
+    lappend shared [$net getName]
   }
 }
-utl::info FLW 964 "$renamed nets that shared a cell's name renamed."
-set renamed_odb $::env(OBJECTS_DIR)/6_0_eco_renamed.odb
-write_db $renamed_odb
+if { [llength $shared] } {
+  utl::error FLW 964 "[llength $shared] nets share a cell's name, such as [lindex $shared 0]."
+}
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -140,7 +138,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # it. The kit's rules (RCX_RULES) are nominal. Capacitance is scaled by 1.12 at the slow corner and by 0.88
 # at the fast one, the factors that sign-off applies to the same rules.
 set nominal_spef $::env(OBJECTS_DIR)/6_0_eco_nominal.spef
-set commands [list "read_db $renamed_odb" "define_process_corner -ext_model_index 0 X" \
+set commands [list "read_db $::env(ECO_BASE_ODB)" "define_process_corner -ext_model_index 0 X" \
                 "extract_parasitics -ext_model_file $::env(RCX_RULES)" "write_spef $nominal_spef" exit]
 exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) << [join $commands "\n"] >@ stdout 2>@ stderr
 set stream [open $nominal_spef]
@@ -176,63 +174,6 @@ set before_pins [net_pins]
 # The base guides are loaded as the global router's routes, so that the incremental route sees their usage.
 grt::have_routes
 global_route -start_incremental
-
-# SRAM CLOCK PINS
-# The tree builder balances each SRAM clock pin with a chain of delay buffers, and on H1 the chain ends
-# after the latest flop, which sets the skew at the slow corner (0.606 ns in run D). An SRAM clock pin that
-# arrives after every flop is moved up its chain, past single-load buffers, to the first point that
-# arrives no later than the latest flop. The bypassed buffers are removed.
-proc late_arrival { pin } {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [expr { [$path arrival] * 1e9 }]
-}
-
-sta::worst_slack_cmd max
-set latest_flop 0
-set macro_clock_pins {}
-foreach pin [all_registers -clock_pins] {
-  if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
-    lappend macro_clock_pins $pin
-  } else {
-    set latest_flop [expr { max($latest_flop, [late_arrival $pin]) }]
-  }
-}
-foreach pin $macro_clock_pins {
-  set iterm [sta::sta_to_db_pin $pin]
-  set arrival [late_arrival $pin]
-  set bypassed {}
-  set net [$iterm getNet]
-  while { $arrival > $latest_flop } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || [llength [$net getITerms]] != 2 } {
-      break
-    }
-    set buffer [$driver getInst]
-    set cell [sta::find_liberty_cell [[$buffer getMaster] getName]]
-    if { $cell eq "NULL" || ![$cell is_buffer] } {
-      break
-    }
-    set input [$buffer findITerm A]
-    lappend bypassed $buffer
-    set net [$input getNet]
-    set arrival [late_arrival [sta::find_pin [$input getName]]]
-  }
-  if { ![llength $bypassed] } {
-    continue
-  }
-  utl::info FLW 965 [format "%s: %.3f ns against %.3f ns at the latest flop, %d buffers bypassed, now %.3f ns." \
-    [$iterm getName] [late_arrival $pin] $latest_flop [llength $bypassed] $arrival]
-  $iterm disconnect
-  $iterm connect $net
-  foreach buffer $bypassed {
-    set output [[$buffer findITerm X] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-  }
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 
 # The clock tree stays as built: its nets and buffers are held. Clock gates stay free, so that their
 # enable nets can still be repaired.

@@ -15,45 +15,17 @@ set_dont_touch [concat $retime_flops $scan_enable_flops]
 scan_replace
 unset_dont_touch [concat $retime_flops $scan_enable_flops]
 
-# OUTLINE
-# The core is sized from the scan netlist without the synthesis buffers, which placement rebuilds.
+# START UTILIZATION
+# The synthesis buffers are removed, because placement rebuilds them. The outline is set in config.mk.
 remove_buffers
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
-set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
-  if { [$master isBlock] } {
-    set macro_area [expr { $macro_area + $area }]
-  } else {
-    set cell_area [expr { $cell_area + $area }]
-  }
+  set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
 }
-
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if { $site != "NULL" } {
-    break
-  }
-}
-set site_width [expr { double([$site getWidth]) / $dbu }]
-set row_height [expr { double([$site getHeight]) / $dbu }]
-
-set core_area [expr { ($cell_area + $macro_area) / $::env(OUTLINE_UTILIZATION) }]
-set core_width [expr { ceil(sqrt($core_area / $::env(OUTLINE_ASPECT)) / $site_width) * $site_width }]
-set core_height [expr { ceil($core_width * $::env(OUTLINE_ASPECT) / $row_height) * $row_height }]
-
-# The margin holds the edge pins only, because the grid has no ring. It is a whole number of sites
-# across and of rows up, so that rows and tracks stay aligned with the die.
-set margin_x [expr { 21 * $site_width }]
-set margin_y [expr { 3 * $row_height }]
-set die_width [expr { $core_width + 2 * $margin_x }]
-set die_height [expr { $core_height + 2 * $margin_y }]
-set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
-set ::env(CORE_AREA) [list $margin_x $margin_y [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
-
-utl::info FLW 903 [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um." \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set utilization [expr { 100 * $cell_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0)) }]
+utl::info FLW 903 [format "Cells and macros %.0f um2, %.1f%% of the frozen core (sized at 53%%)." $cell_area $utilization]

@@ -17,7 +17,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usbl/eco
 SYNTH_INPUTS = flow/config.mk flow/synth_keep.tcl flow/flow.sdc $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = $(addprefix flow/,floorplan.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl pdn.tcl)
 PLACE_INPUTS = flow/parasitics.tcl flow/port_buffers.tcl flow/edge_cells.tcl flow/scan_chains.tcl flow/place_repair.tcl
-CTS_INPUTS = flow/backend.mk flow/clock_trunk.tcl flow/clock_fanout.tcl flow/cts_repair.tcl
+CTS_INPUTS = flow/backend.mk flow/clock_trunk.tcl flow/clock_fanout.tcl flow/clock_balance.tcl flow/cts_repair.tcl
 ROUTE_INPUTS = flow/global_route.tcl flow/antennas.tcl
 
 $(FLOW_WORK)/synth.stamp: $(SYNTH_INPUTS)
@@ -91,12 +91,12 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 place-picture: $(FLOW_RESULTS)/3_place.odb
 	echo "read_db $<; write_def $(FLOW_WORK)/usbl_placed.def" | openroad -no_init -no_splash -exit
 	klayout -zz -r scripts/layout_picture.py -rd design=$(FLOW_WORK)/usbl_placed.def \
-	  -rd png=$(FLOW_WORK)/usbl_placed.png -rd lefs="$(PICTURE_LEFS)"
+	  -rd png=$(FLOW_WORK)/usbl_placed.png -rd small=$(FLOW_WORK)/usbl_placed_small.png -rd lefs="$(PICTURE_LEFS)"
 
 route-picture: $(ECO_RESULTS)/6_final.odb
 	echo "read_db $<; write_def $(FLOW_WORK)/usbl_routed.def" | openroad -no_init -no_splash -exit
 	klayout -zz -r scripts/layout_picture.py -rd design=$(FLOW_WORK)/usbl_routed.def \
-	  -rd png=$(FLOW_WORK)/usbl_routed.png -rd lefs="$(PICTURE_LEFS)"
+	  -rd png=$(FLOW_WORK)/usbl_routed.png -rd small=$(FLOW_WORK)/usbl_routed_small.png -rd lefs="$(PICTURE_LEFS)"
 
 # IR FEED POINTS
 # The TopMetal1 straps are laid at the floorplan, so the feed points follow that database.

@@ -15,9 +15,15 @@ set nominal {
   Metal5     0.85E-03     2.00E-04
 }
 # Placement estimates use one value for every layer: the extracted mean over nets of 500 um and more was
-# 0.173 fF/um. The clock keeps the kit's values, with which the tree met its insertion and skew limits.
+# 0.173 fF/um.
 set signal_wire { 2.07E-03 1.75E-04 }
-set clock_wire { 2.48603E-03 1.44812E-04 }
+
+# The tree builder balances against the clock value. With the kit's 2.49 ohm/um the estimated arrivals of
+# run D's tree matched its extracted ones with a correlation of 0.86 and errors up to 0.26 ns, so the builder
+# balanced against delays that routing did not make. The long clock nets that set those delays run on
+# Metal4 and Metal5, and with their 0.85 ohm/um (and the 0.154 fF/um that run D's clock nets extracted)
+# the correlation is 0.97 and the errors stay within 0.08 ns.
+set clock_wire { 0.85E-03 1.54E-04 }
 
 # Metal1 carries no routing here (MIN_ROUTING_LAYER is Metal2) and keeps the kit's minute positive value.
 foreach { corner scale } { slow 1.12 fast 0.88 } {

@@ -20,5 +20,12 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM SUPPLY PINS
 # The SRAMs' supplies are upright Metal4 pins, joined where the Metal5 straps cross them.
-define_pdn_grid -macro -name sram -cells {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} -grid_over_boundary
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
+# No core via is placed inside an SRAM's halo. The placed halo gives the pin side exactly one row, so under a
+# row-aligned SRAM its edge lies on the center of the next rail, and that rail would lose its stacks to TopMetal1
+# along the SRAM and its channels. The grid's own halo takes half a row on the pin side (left, bottom, right, top).
+define_pdn_grid -macro -name sram_south -cells {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} \
+  -orient R0 -halo {40 1.89 40 40} -grid_over_boundary
+add_pdn_connect -grid sram_south -layers {Metal4 Metal5}
+define_pdn_grid -macro -name sram_north -cells {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} \
+  -orient MX -halo {40 3.78 40 1.89} -grid_over_boundary
+add_pdn_connect -grid sram_north -layers {Metal4 Metal5}

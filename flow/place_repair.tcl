@@ -1,3 +1,8 @@
+# WIRE PARASITICS
+# The flow's detailed placement step loads the kit's wire values after the project's, so repair here would
+# size against half of the Metal5 load. The project's values are loaded again.
+source $::env(LAYER_PARASITICS_FILE)
+
 # EDGE CELLS
 # The port buffers and edge registers are released from their firm placement, so that repair can buffer
 # in front of them.
@@ -119,7 +124,7 @@ while { [llength $pending] } {
     set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] / double($dbu) }]
     set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] / double($dbu) }]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
-      -buffer_name fanout_split -net_name fanout_split
+      -buffer_name fanout_split -net_name fanout_net
   }
   utl::info FLW 942 "Net [$net getName] split: [llength $loads] loads behind [llength $groups] buffers."
   lappend pending [$net getName]

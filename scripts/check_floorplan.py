@@ -12,7 +12,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # TARGETS
 UTILIZATION = 0.53
 UTILIZATION_RANGE = (0.50, 0.70)
-ASPECT = 1.4
+CORE_UM = (10.08, 11.34, 1281.12, 1791.72)
+DIE_UM = (0.0, 0.0, 1291.20, 1803.06)
 CHANNEL_UM = 40.0
 ROW_UM = 3.78
 REPLICA_BAND_UM = 60.0
@@ -257,16 +258,23 @@ def check_utilization(data):
     macros = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in data["macros"])
     utilization = (data["cell_area"] + macros) / core
     low, high = UTILIZATION_RANGE
-    return low <= utilization <= high, (f"{100 * utilization:.1f}% of the core "
-                                        f"(outline sized at {100 * UTILIZATION:.0f}%, allowed {100 * low:.0f} to {100 * high:.0f}%)")
+    return low <= utilization <= high, (f"placed cells and macros {100 * utilization:.1f}% of the core, "
+                                        f"{100 * (utilization - UTILIZATION):+.1f} points from the {100 * UTILIZATION:.0f}% "
+                                        f"start (allowed {100 * low:.0f} to {100 * high:.0f}%)")
 
 
+# The outline is the one frozen at RTL freeze, to the database unit.
 def check_outline(data):
     dbu = data["dbu"]
-    x0, y0, x1, y1 = data["core"]
-    width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
-    aspect = height / width
-    return abs(aspect - ASPECT) < 0.02, f"core {width:.2f} x {height:.2f} um, height {aspect:.3f} x width"
+    moved = [name for name, box, frozen in (("core", data["core"], CORE_UM), ("die", data["die"], DIE_UM))
+             if any(abs(value - round(um * dbu)) > 0 for value, um in zip(box, frozen))]
+    x0, y0, x1, y1 = (value / dbu for value in data["core"])
+    die = [value / dbu for value in data["die"]]
+    detail = (f"core {x1 - x0:.2f} x {y1 - y0:.2f} um at ({x0:.2f}, {y0:.2f}), die {die[2] - die[0]:.2f} x "
+              f"{die[3] - die[1]:.2f} um")
+    if moved:
+        detail += f"; {' and '.join(moved)} moved from the frozen core 1271.04 x 1780.38 um and die 1291.20 x 1803.06 um"
+    return not moved, detail
 
 
 def check_placed(data):
@@ -494,10 +502,10 @@ def check_scan_enable(data):
 
 def check_layers(data, settings):
     faults = []
-    if float(settings.get("OUTLINE_UTILIZATION", "nan")) != UTILIZATION:
-        faults.append(f"OUTLINE_UTILIZATION is {settings.get('OUTLINE_UTILIZATION')}")
-    if float(settings.get("OUTLINE_ASPECT", "nan")) != ASPECT:
-        faults.append(f"OUTLINE_ASPECT is {settings.get('OUTLINE_ASPECT')}")
+    for name, frozen in (("CORE_AREA", CORE_UM), ("DIE_AREA", DIE_UM)):
+        values = settings.get(name, "").split()
+        if len(values) != 4 or any(abs(float(value) - um) > 1e-6 for value, um in zip(values, frozen)):
+            faults.append(f"{name} is '{settings.get(name, '')}'")
     if settings.get("MAX_ROUTING_LAYER") != TOP_LAYER:
         faults.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}")
     if settings.get("MIN_ROUTING_LAYER") != BOTTOM_LAYER:
@@ -512,7 +520,7 @@ def check_layers(data, settings):
     grid = {layer for _, _, layer in data["supply_layers"]}
     if "TopMetal2" in grid:
         faults.append("the grid uses TopMetal2")
-    detail = (f"outline at {100 * UTILIZATION:.0f}% and {ASPECT}, signals {BOTTOM_LAYER} to {TOP_LAYER}, "
+    detail = (f"frozen outline, signals {BOTTOM_LAYER} to {TOP_LAYER}, "
               f"grid on {', '.join(sorted(grid))}, supply pins on TopMetal1")
     return not faults, "; ".join(faults) or detail
 

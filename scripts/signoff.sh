@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Builds the layout from the checkout, runs the sign-off command and the project's own checks, and
-# prints one verdict line. A failing own check counts as open when signoff/pending lists its key.
+# Builds the layout from the checkout, runs the sign-off command and the project's own checks, and ends with
+# the command's verdict and the count of own checks. A failing own check counts as open when signoff/pending
+# lists its key.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -37,12 +38,15 @@ if ! make final || ! make eco; then
 fi
 
 # SIGN-OFF COMMAND
-signoff run signoff/usbl.toml --out build/signoff/usbl | tee build/signoff_usbl.txt
+release=()
+if [ "${RELEASE:-0}" = 1 ]; then
+  release=(--release)
+fi
+signoff run signoff/usbl.toml "${release[@]}" --out build/signoff/usbl | tee build/signoff_usbl.txt
 verdict=$(tail -1 build/signoff_usbl.txt)
 case "$verdict" in
-  "SIGNOFF PASS"*) summary+=("PASS  signoff") ; passed=$((passed + 1)) ;;
-  "SIGNOFF OPEN"*) summary+=("OPEN  signoff") ; open=$((open + 1)) ;;
-  *) summary+=("FAIL  signoff") ; failed=$((failed + 1)) ;;
+  "SIGNOFF PASS"*) command_passed=1 ;;
+  *) command_passed=0 ;;
 esac
 
 # OWN CHECKS
@@ -52,13 +56,12 @@ check clock_tree make clock-tree
 check abutment make abutment
 check pair make pair
 
+# RESULT
+# Only the sign-off command prints a SIGNOFF verdict. The last line gives it with the own checks' count.
+own=$((passed + failed + open))
 printf '%s\n' "${summary[@]}"
-echo "$passed passed, $failed failed, $open open"
-if [ "$failed" -gt 0 ]; then
-  echo "SIGNOFF FAIL"
-  exit 1
-elif [ "$open" -gt 0 ]; then
-  echo "SIGNOFF OPEN: not signed off"
-else
-  echo "SIGNOFF PASS"
+echo "make signoff: the command ended in '${verdict}'; own checks: $passed of $own passed, $failed failed, $open open"
+if [ "$command_passed" = 1 ] && [ "$failed" -eq 0 ] && [ "$open" -eq 0 ]; then
+  exit 0
 fi
+exit 1
