@@ -12,13 +12,16 @@ the chain pass through each of them from west to east.
 
 <img src="runs/usbl_routed.png" width="240" alt="routed layout">
 
-The block is **signed off** at the customer's targets. It is routed to GDS
-through a post-route ECO stage, and the third full sign-off (run D with its
-ECO) ended `SIGNOFF PASS usbl: 29 passed`, with setup and hold met at every
-corner, no slew, capacitance or fanout miss, LVS and DRC clean, and the
-project's own checks passing. `signoff/pending` is empty. The table gives the
-specification's targets against the measured figures. Run D was built from
-the flow of commit 6828900 and its ECO from commit 11b5dde.
+The block is **not yet signed off**. The requirements define sign-off as one
+`make signoff` from a clean checkout that ends in `SIGNOFF PASS` with every
+own check passing, and no such run has passed yet. Run D, built stage by
+stage in a work folder and repaired by the post-route ECO, ended
+`SIGNOFF PASS usbl: 29 passed` with the project's own checks passing. Since
+then the outline is frozen, the clock tree is balanced in its own stage, the
+grid's missing VSS stacks are restored and placement is timing-driven, so run
+D no longer matches the flow. The table gives the specification's targets
+against run D's figures. Run D was built from the flow of commit 6828900 and
+its ECO from commit 11b5dde.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -34,18 +37,20 @@ the flow of commit 6828900 and its ECO from commit 11b5dde.
 | Two-instance model check | within 0.25 ns | 0.12 ns slow, 0.09 ns typical, 0.08 ns fast | `make pair` on run D after the ECO (11b5dde) |
 | Neighbour clock skew of 0.2 ns | positive slack across the boundary | setup 2.54 ns, hold 0.68 ns | `make pair` on run D after the ECO (11b5dde) |
 
-The plan's skew target of 0.35 ns is missed at the slow corner, where the
-skew is 0.58 ns against the 0.6 ns limit. The sign-off figures are recorded
-in `runs/signoff.csv`, written by `signoff run --record` on run D after the
-ECO. Any item left open would stand in `signoff/pending` with its figure.
+In run D the plan's skew target of 0.35 ns is missed at the slow corner,
+where the skew is 0.58 ns against the 0.6 ns limit. The sign-off figures are
+recorded in `runs/signoff.csv`, written by `signoff run --record` on run D
+after the ECO. Any item left open would stand in `signoff/pending` with its
+figure.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 4233d61 with `LANES` = 15. The runs since
-called for no further RTL change: every fix was in the layout flow. The outline is fixed from the synthesized area at 53% starting
-utilization with a height of 1.4 times the width: a core of 1271.04 x
-1780.38 um and a die of 1291.20 x 1803.06 um (2.328 mm2). The testbench covers
+called for no further RTL change: every fix was in the layout flow. The
+outline was sized from the synthesized area at 53% starting utilization with
+a height of 1.4 times the width, and is now a fixed setting of the flow: a
+core of 1271.04 x 1780.38 um and a die of 1291.20 x 1803.06 um (2.328 mm2). The testbench covers
 99.4% of the lines and 98.9% of the branches, and 29 of 30 mutants and 20 of
 20 control mutants are caught (one survivor in the detector's lost-window
 logic, which no port sequence reaches). Any later change to the RTL goes
