@@ -55,6 +55,7 @@ check reset_xcheck make reset-xcheck NETLIST=$FINAL
 check clock_tree make clock-tree
 check abutment make abutment
 check pair make pair
+check seam make seam
 
 # RESULT
 # Only the sign-off command prints a SIGNOFF verdict. The last line gives it with the own checks' count.

@@ -8,8 +8,55 @@ set block [ord::get_db_block]
 # ABSTRACT
 write_abstract_lef $out/usbl.lef
 
-# NETLIST
-# Fill, decap and tap cells have no signal pin.
+# PORT NETS FOR ANTENNA DATA
+# Each signal port's cell pins and its wire and via shapes, in database units, for lef_antenna.py.
+set port_file [open $out/antenna_ports.txt w]
+puts $port_file "UNITS [$block getDefUnits]"
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  puts $port_file "PORT [$bterm getName] [$bterm getIoType]"
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $port_file "METAL [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  foreach iterm [$net getITerms] {
+    puts $port_file "PIN [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] [$iterm getIoType]"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          puts $port_file "METAL [[$path_shape cget -layer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          set kind [expr {[$layer getType] eq "CUT" ? "CUT" : "METAL"}]
+          puts $port_file "$kind [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]"
+        }
+      }
+    }
+  }
+  puts $port_file "END"
+}
+close $port_file
+
+# NETLISTS
+# Fill, decap and tap cells have no signal pin. The simulation netlist leaves them all out, the LVS netlist
+# only those whose subcircuit in the kit's CDL holds no device.
 set physical_cells {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -25,6 +72,43 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical_cells $out/usbl.v
+
+set cdl [open $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl]
+set devices {}
+set subcircuit ""
+foreach line [split [read $cdl] \n] {
+  if {[regexp -nocase {^\.subckt\s+(\S+)} $line -> subcircuit]} {
+    dict set devices $subcircuit 0
+  } elseif {[regexp -nocase {^\.ends} $line]} {
+    set subcircuit ""
+  } elseif {$subcircuit ne "" && [regexp -nocase {^[mrcdqx]} $line]} {
+    dict incr devices $subcircuit
+  }
+}
+close $cdl
+set empty_cells {}
+foreach name $physical_cells {
+  if {![dict exists $devices $name]} {
+    error "physical cell $name has no subcircuit in the kit's CDL"
+  }
+  if {[dict get $devices $name] == 0} {
+    lappend empty_cells $name
+  }
+}
+write_verilog -include_pwr_gnd -remove_cells $empty_cells $out/usbl_pg.v
+puts "NETLIST usbl.v without [join $physical_cells {, }]"
+puts "NETLIST usbl_pg.v with supply pins, without [join $empty_cells {, }]"
+
+# CELL COUNTS FOR THE GDS CHECK
+set counts {}
+foreach inst [$block getInsts] {
+  dict incr counts [[$inst getMaster] getName]
+}
+set count_file [open $out/cell_counts.txt w]
+dict for {name count} $counts {
+  puts $count_file "$name $count"
+}
+close $count_file
 
 # PIN ORDER
 set die [$block getDieArea]
@@ -59,6 +143,115 @@ foreach row [lsort -integer -index 0 [lsort -real -index 2 $rows]] {
 }
 close $pin_file
 puts "PINS [llength $rows] written to $out/usbl_pins.csv"
+
+# SCAN CHAINS
+# Each chain is traced back from its scan_out port through buffers and delay cells, from every flop's
+# SCD pin to the Q pin that drives it, until the scan_in port.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+
+set chain_file [open $out/usbl_scan_chains.csv w]
+puts $chain_file "chain,position,kind,name,cell,inversions"
+set chains 0
+set lengths {}
+for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set flops {}
+  set inversions 0
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      set ports {}
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          lappend ports [$bterm getName]
+        }
+      }
+      if {$ports ne [list "scan_in\[$chain\]"]} {
+        error "scan chain $chain starts at [expr {[llength $ports] ? $ports : "no port"}] on net [$net getName]"
+      }
+      break
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[dict exists $scan_flops [$inst getName]] && [[$driver getMTerm] getName] eq "Q"} {
+      if {[dict get $scan_flops [$inst getName]]} {
+        error "scan flop [$inst getName] is in two chains"
+      }
+      dict set scan_flops [$inst getName] 1
+      lappend flops [list [string map {\\ {}} [$inst getName]] $cell $inversions]
+      set net [[$inst findITerm SCD] getNet]
+      set inversions 0
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate\w+|dlyb\w+)_\d+$} $cell -> kind]} {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[llength $inputs] != 1} {
+        error "scan chain $chain passes [$inst getName] ($cell) with [llength $inputs] inputs"
+      }
+      set net [[lindex $inputs 0] getNet]
+      if {$kind eq "inv"} {
+        incr inversions
+      }
+    } else {
+      error "scan chain $chain passes [$inst getName] ($cell), which is neither a scan flop nor a buffer"
+    }
+    if {$net eq "NULL"} {
+      error "scan chain $chain is open at [$inst getName]"
+    }
+  }
+
+  # The inversions column counts the inverters between the element before and this one.
+  puts $chain_file "$chain,0,scan_in,scan_in\[$chain\],,"
+  set position 0
+  set upstream $inversions
+  foreach flop [lreverse $flops] {
+    lassign $flop name cell downstream
+    puts $chain_file "$chain,[incr position],flop,$name,$cell,$upstream"
+    set upstream $downstream
+  }
+  puts $chain_file "$chain,[incr position],scan_out,scan_out\[$chain\],,$upstream"
+  incr chains
+  lappend lengths [llength $flops]
+}
+close $chain_file
+
+set unchained {}
+dict for {name chained} $scan_flops {
+  if {!$chained} {
+    lappend unchained $name
+  }
+}
+set scan_inputs [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+if {$chains == 0 || $chains != $scan_inputs} {
+  error "$chains scan_out ports against $scan_inputs scan_in ports"
+}
+if {[llength $unchained]} {
+  error "[llength $unchained] of [dict size $scan_flops] scan flops are in none of the $chains chains: [lrange $unchained 0 9]"
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest - $shortest > 1} {
+  error "scan chains hold $lengths flops, more than one flop apart"
+}
+puts "SCAN $chains chains of $shortest to $longest flops, [dict size $scan_flops] scan flops, order in $out/usbl_scan_chains.csv"
 
 # PARASITICS
 set routed 0
