@@ -193,6 +193,39 @@ foreach object $held {
   $object setDoNotTouch 1
 }
 
+# SLEW AT FAR PINS
+# repair_design judges a net's slew at its driver, so the far pin of a long net can still arrive too slowly.
+# In run E the BIST write data reached A_BIST_DIN[8] of H0 over 560 um from an sg13g2_buf_4, with a slew of
+# 0.69 ns against 0.60 ns at the slow corner. Every input pin over the slew limit on extracted wires gets a
+# buffer next to it.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach line [split $text "\n"] {
+  if { ![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name] } {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if { $pin eq "" || $pin eq "NULL" } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm eq "NULL" || ![$iterm isInputSignal] || [[$iterm getNet] getSigType] eq "CLOCK"
+       || [string match slew_net* [[$iterm getNet] getName]] } {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name slew_buffer -net_name slew_net
+  incr buffered
+}
+utl::info FLW 968 "$buffered input pins over the slew limit got a buffer at the pin."
+report_state "After the slew buffers"
+step_done "Slew buffers"
+
 # SRAM INPUT HOLD
 # repair_timing fixes some SRAM input hold misses through buffers on other branches of a shared net, and
 # judges them on that net's estimated wires. The routed wires undid it in the first ECO of run D
@@ -202,7 +235,6 @@ set hold_margin 0.05
 sta::redirect_string_begin
 report_checks -path_delay min -format end -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1
 set text [sta::redirect_string_end]
-set dbu [$block getDbUnitsPerMicron]
 set delayed 0
 foreach line [split $text "\n"] {
   if { ![regexp {^(\S+) \((RM_\S+)\)} $line -> name] } {
