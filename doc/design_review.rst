@@ -6,8 +6,9 @@ it worked concrete cases through the plan and reported only faults they could
 show. Each fault below is given with its failing case, its severity, the fix
 now in "Ashore-USBL specification" and "Ashore-USBL interface" (or the reason
 for none), and the test or run that covers it. Faults that came up while the
-design was built are listed in the same form. Runs marked planned do not
-exist yet.
+design was built are listed in the same form. Run D was built stage by
+stage with a post-route ECO; run E is the first ``make signoff`` from a clean
+checkout.
 
 First review of the plan
 ------------------------
@@ -99,7 +100,11 @@ First review of the plan
      - medium
      - No planned lead. The latest sink is budgeted at 2.2 ns and skew at
        0.35 ns, and insertion is measured with the late derate.
-     - clock tree run (planned, with the first full layout)
+     - ``make clock-tree`` on run D: latest sink 2.62 ns and skew 0.58 ns
+       at the slow corner, both over the plan's budget (within the 2.7 ns
+       and 0.6 ns limits). On run E: 2.26 ns, still 0.06 ns over the
+       2.2 ns budget, and skew 0.31 ns, within the 0.35 ns target
+       ("Clean run E")
    * - DR-10
      - At realistic clock slews the SRAMs need 0.97 ns of hold on address
        and 1.06 ns on data and mask, not 0.85 ns. A nearby flop misses by
@@ -107,15 +112,18 @@ First review of the plan
      - medium
      - The kit's figures are quoted, and about one delay cell per driven SRAM
        pin is budgeted.
-     - flow hold repair at the fast and slow corners (planned, with the
-       routed design)
+     - hold repair at the clock-tree and global-route stages and the
+       post-route ECO (7 delay cells at SRAM inputs in run E). Sign-off hold
+       slack +0.044 ns in run D and +0.057 ns in run E at the fast corner
    * - DR-11
      - Drops of the block and the chip add, but the plan gave the block all
        of the 3% with ideal feeds at the chip straps.
      - medium
      - The block grid is designed for 2%. The limit stays 3%, analyzed with
        feeds at a stated chip strap pitch.
-     - IR run (planned, with the first full layout)
+     - sign-off IR check with feeds every 100 um: run D read VSS 0.70% and
+       VDD 0.15%, which came from 24 missing VSS stacks under H0 to H3; run E
+       with the fixed grid read VSS 0.094% and VDD 0.085% ("Clean run E")
    * - DR-12
      - ``scan_en`` was held by case analysis in both modes, so its 4.2 ns
        budget and its fan-out to the scan muxes were never timed.
@@ -137,7 +145,8 @@ First review of the plan
      - Port delays count from the mean clock arrival at the registers, so
        neither the insertion delay nor the pin edge enters those paths. The
        ``pair`` check would show a real fault of this kind.
-     - ``pair`` check (planned)
+     - ``pair`` check: models within 0.116 ns of flat timing in run D and
+       0.109 ns in run E, and positive flat slack across the abutment
 
 Second review of the plan
 -------------------------
@@ -176,7 +185,9 @@ Second review of the plan
      - The west inputs and east outputs get -0.2 ns minimum delays for a
        stated 0.2 ns neighbour skew. The pair check times two instances with
        that skew applied.
-     - constraints, ``pair`` check (planned, with the first full layout)
+     - constraints, ``pair`` check with 0.2 ns of neighbour skew either
+       way: flat slack at least 2.54 ns setup and 0.68 ns hold in run D, and
+       1.37 ns and 0.69 ns in run E
    * - SR-4
      - The first configuration packet after reset is ignored without notice,
        because the decoder starts only at a header that follows a ``last``,

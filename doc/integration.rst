@@ -8,10 +8,9 @@ only the west edge of the first instance and takes the chain from the east
 edge of the last. Ports, registers, packets and reset behaviour are
 specified in "Ashore-USBL interface".
 
-As placed, the die is 1,291.20 um wide and 1,803.06 um tall, and the core
-inside it is 1,271.04 x 1,780.38 um. The outline follows from the synthesized
-area, so it changes only with the netlist, and the LEF gives the final
-figures.
+The die is 1,291.20 um wide and 1,803.06 um tall, and the core inside it is
+1,271.04 x 1,780.38 um. The outline has been fixed since RTL freeze, and the
+floorplan check fails a run whose outline differs from it.
 
 Abutment
 --------
@@ -69,6 +68,38 @@ The port budgets are given in "Ashore-USBL specification", Port timing. The
 chip's drivers of the first instance's west pins, and its loads on the
 last instance's east pins, must meet the same budgets as a neighbour.
 
+Boundary
+--------
+
+The abutted nets join the east output wire of one instance to the west input
+wire of the next at the shared pin, with no routing between them. The chip's
+antenna check must judge these joined nets, so every signal pin of the LEF
+carries the figures of the block's side:
+
+- inputs: ``ANTENNAGATEAREA``, the gate area of the cell pins on the port net
+- outputs: ``ANTENNADIFFAREA``, the diffusion area of the driver
+- inputs whose net holds an antenna diode of the block: ``ANTENNADIFFAREA``
+  of the diode
+- every pin: ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` per
+  layer, the block's own wiring of the port net
+
+Inside the block every abutted net reaches exactly one cell. In run E each
+west input drives one hold delay cell (``sg13g2_dlygate4sd3_1``) at most
+196 um from its pin, the input nets carry 123 antenna diodes of the
+block, and each east output is driven by one ``sg13g2_buf_1`` at most 146 um
+from its pin. A joined net therefore has one driver and one gate. The pins
+are on Metal3, so the driver's diffusion reaches the far half of the net
+once Metal3 is etched. The wiring of each half below the pin layer is
+covered by the block's own antenna check.
+
+The seam between two instances was checked with the kit's KLayout decks
+(main and extra rules, density rules left out): two instances abutted at the
+macro width, clipped to a band of 60 um by the full height around the seam.
+Markers within 0.5 um of the clip's cut lines and markers inside an SRAM
+outline (the kit's SRAM has Metal1 pin shapes off the 5 nm grid) are not
+counted. A run with a 0.1 um gap between the instances fails with one M3.b
+marker per pin pair.
+
 Power
 -----
 
@@ -81,6 +112,20 @@ block's grid is designed for 2%, which leaves 1% for the chip's grid. We
 analyze the block with TopMetal2 straps every 100 um, feeding our TopMetal1
 straps at the crossings. The chip grid should be at least that dense, or the
 block's figure does not hold.
+
+What the chip must add
+----------------------
+
+The block leaves the following to the chip, and none of it was analyzed in
+the block:
+
+- metal density fill on every layer (the block's DRC leaves the density rules
+  out)
+- decoupling capacitance; the rows hold plain fill cells only, because the
+  kit's decap cells break M1.b next to some cells
+- dynamic IR drop and electromigration
+- the TopMetal2 straps; the static IR figure assumes straps every 100 um that
+  feed our TopMetal1 straps at each crossing
 
 Corners
 -------
@@ -115,6 +160,29 @@ budget. Requirements on the chip:
 After reset, each instance clears its history (512 cycles) before it stores
 samples. Samples that arrive meanwhile are held, as any sample during a
 sweep.
+
+Test
+----
+
+The block has full scan in 8 chains of 799 flops, from ``scan_in[i]`` to
+``scan_out[i]`` on the south edge, with ``scan_en`` as the shift enable.
+The chain order file lists each chain's flops in shift order, from the
+database. Shift runs in the ``shift`` mode:
+
+- ``clk`` at 40 ns (25 MHz), with 0.25 ns setup and 0.05 ns hold
+  uncertainty
+- the south port budgets of the ``func`` mode, with ``scan_en`` free, so the
+  shift paths and the ``scan_en`` fan-out to the scan multiplexers and clock
+  gates are timed
+- ``rst_n`` held high, because the internal reset is held inactive while
+  ``scan_en`` is high, and the retiming flops follow the pin in capture
+
+Three of the 6,395 flops are kept out of the chains. The two reset retiming
+flops (``u_reset.retime_q``) follow ``rst_n`` in capture, which the tester
+holds high, so capture cannot clear the design. The BIST unit's delayed scan
+enable (``u_bist.scan_en_q``) keeps the SRAMs disabled in the first cycle
+after shift, and in a chain it would hold shift data instead. The clock gates
+take ``scan_en`` as their test enable, so every gated register shifts.
 
 Samples and chain
 -----------------
@@ -167,34 +235,45 @@ Hand-off views
    * - View
      - Contents
    * - LEF
-     - abstract with pins, obstructions and supply straps
+     - abstract with pins, obstructions and supply straps, and antenna data
+       on every signal pin
    * - GDS
      - full layout, SRAMs included
    * - Liberty
-     - timing models at slow, typical and fast corners, each written alone
-       from an SDC without a driving cell on ``clk``
-   * - netlist
-     - signed-off Verilog netlist with scan inserted
+     - timing models at slow, typical and fast corners, each written in a
+       session of its own from an SDC without a driving cell on ``clk``
+   * - netlists
+     - Verilog with scan inserted, without supply pins for simulation and
+       with them for the chip's LVS (only fill cells are left out)
    * - SPEF
      - extracted parasitics at each corner
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - constraints of the ``func`` and ``shift`` modes, written out resolved,
+       and their port lines
    * - pin order
      - pin names, edges, layers and offsets
+   * - scan chains
+     - each chain's scan-in port, flops in shift order and scan-out port
 
-The Makefile builds all of them from a clean checkout.
+``make views`` builds all of them from the routed database of a clean
+``make signoff`` run.
 
 Measured on the routed layout
 -----------------------------
 
-The figures below are from the third routed run (run D) after its post-route
-ECO, which meets timing and the electrical limits at every corner:
+The figures below are from run E, the first ``make signoff`` from a clean
+checkout (commit 2f9390d). Run E met setup and hold at every corner but
+missed the slew limit at one SRAM input, so it is not signed off, and the
+views will be rebuilt from the run that passes:
 
-- clock insertion 2.62 ns at the slow corner with extracted parasitics and
-  the 5% late derate, skew 0.58 ns (slow), 0.36 ns (typical) and 0.25 ns
+- clock insertion 2.26 ns at the slow corner with extracted parasitics and
+  the 5% late derate, skew 0.31 ns (slow), 0.23 ns (typical) and 0.19 ns
   (fast)
-- static IR drop 0.15% on VDD and 0.70% on VSS, fed at the chip strap pitch
+- static IR drop 0.085% on VDD and 0.094% on VSS, fed at the 100 um chip
+  strap pitch
 - the Liberty models agree with flat timing of two abutted instances within
-  0.12 ns at every corner, and paths across the abutment keep positive slack
-  (at least 2.54 ns setup and 0.68 ns hold) with 0.2 ns of neighbour skew
+  0.11 ns at every corner, and paths across the abutment keep positive slack
+  (at least 1.37 ns setup and 0.69 ns hold) with 0.2 ns of neighbour skew
   either way
+- the seam check counted no marker
+- 8 scan chains of 799 flops traced from the database

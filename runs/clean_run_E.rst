@@ -250,6 +250,18 @@ Against run D
      - 67
      - 56
 
+Layout
+------
+
+``runs/usbl_routed.png`` and its small copy in the README are drawn by
+``scripts/layout_picture.py`` (``make route-picture``) from run E's final
+database. Only the flops keep their hierarchy in the flat netlist, so the
+other cells take the unit of most of their neighbours on signal nets (807
+cells stay unassigned). The slices sit between H0 to H3 as planned, but
+slice 4 lies in the corridor between H1 and H3, next to the detector, and
+not over H4. No region constraint is used, and the placer follows the
+connectivity.
+
 Failed or unchecked
 -------------------
 

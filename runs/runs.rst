@@ -11,7 +11,9 @@ the SRAMs. The records give the causes: "First placement", "Clock tree",
 commits 60ce246 and 02ce328, run on 2026-12-20 and 21. Run D is on the flow of
 commit 6828900 with the post-route ECO stage of the final row, run on
 2026-12-21; its rows up to global routing are the flow's own figures with the
-fitted wire parasitics ("Third pass").
+fitted wire parasitics ("Third pass"). Run E is the first ``make signoff``
+from a clean checkout, commit 2f9390d, run on 2026-12-21 with 8 threads
+("Clean run E"); its rows up to global routing are the flow's own figures.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +163,39 @@ fitted wire parasitics ("Third pass").
      - 0, LVS clean
      - 47,880
      - SIGNOFF PASS; delay cells at SRAM inputs, one SRAM clock pin moved up its chain, 18 hold buffers
+   * - place E
+     - placement
+     - 0.00
+     - 0.00
+     -
+     -
+     -
+     - 43,107
+     - frozen outline, timing-driven global placement, repair on the fitted values, grid with the 24 VSS stacks
+   * - cts E
+     - clock tree
+     - +0.44
+     - 0.00
+     - +0.10
+     -
+     -
+     -
+     - clock wire 0.85 ohm/um, tree balanced to 0.249 ns estimated
+   * - grt E
+     - global route
+     - +0.118
+     - 0.00
+     - +0.100
+     - 0
+     -
+     -
+     - 355 hold buffers
+   * - clean E
+     - make signoff from a clean clone, post-route ECO, GDS, full sign-off
+     - +0.273
+     - 0.00
+     - +0.057
+     - 0
+     - 0, LVS clean
+     - 47,078
+     - SIGNOFF FAIL (one SRAM input over the slew limit, record); own checks all pass, skew 0.31 ns

@@ -10,38 +10,49 @@ each channel's phase and the unwrapped baseline differences on an in-band
 packet chain. The chip abuts four instances in a row, and the sample bus and
 the chain pass through each of them from west to east.
 
-<img src="runs/usbl_routed.png" width="240" alt="routed layout">
+<img src="runs/usbl_routed_small.png" width="420" alt="routed layout of run E: SRAMs, units, clock trunk and pin bands">
 
-The block is **not yet signed off**. The requirements define sign-off as one
-`make signoff` from a clean checkout that ends in `SIGNOFF PASS` with every
-own check passing, and no such run has passed yet. Run D, built stage by
-stage in a work folder and repaired by the post-route ECO, ended
-`SIGNOFF PASS usbl: 29 passed` with the project's own checks passing. Since
-then the outline is frozen, the clock tree is balanced in its own stage, the
-grid's missing VSS stacks are restored and placement is timing-driven, so run
-D no longer matches the flow. The table gives the specification's targets
-against run D's figures. Run D was built from the flow of commit 6828900 and
-its ECO from commit 11b5dde.
+The block is **not signed off**. Sign-off is one `make signoff` from a clean
+checkout that ends in `SIGNOFF PASS` with every own check passing. The first
+such run, run E on commit 2f9390d, ended `SIGNOFF FAIL` on one SRAM input
+over its slew limit (`A_BIST_DIN[8]` of H0, 0.688 ns against 0.595 ns at the
+slow corner) and on `record`, whose figures are still run D's. Every own
+check passed. The post-route ECO now buffers such pins (commit b876db5), and
+the next clean run has not finished yet. The table gives the specification's
+targets against run E's figures, all from commit 2f9390d.
 
-| Target | Specification | Measured | Run (commit) |
+| Target | Specification | Run E | From |
 |---|---|---|---|
-| Clock, setup in func | 120 MHz (8.333 ns) at the slow corner | met, WNS +0.094 ns | sign-off of run D after the ECO (11b5dde) |
-| Hold, both modes | met at the slow and fast corners | met, WNS +0.044 ns at the fast corner | sign-off of run D after the ECO (11b5dde) |
-| Cells | about 31,000 (ceiling 62,000) | 40,169 synthesized at `LANES` = 15, 47,880 placed | runs/synthesis_count.rst (0919ad3), run D (11b5dde) |
-| Sweep between samples | 3,584 to 3,750 cycles | 3,588 | bench `test=workload` (21b5347) |
-| Clock insertion | at most 2.7 ns | 2.62 ns | `make clock-tree` on run D after the ECO (11b5dde) |
-| Clock skew | at most 0.6 ns | 0.58 ns slow, 0.36 ns typical, 0.25 ns fast | `make clock-tree` on run D after the ECO (11b5dde) |
-| Static IR drop | at most 3% per rail | VDD 0.15%, VSS 0.70% | sign-off of run D after the ECO, fed at 100 um chip straps (11b5dde) |
-| Power | no limit | 60.7 mW on the workload at the typical corner | sign-off of run D after the ECO (11b5dde) |
-| Abutment | every east pin on its west pin | 195 of 195 pins | `make abutment` on run D after the ECO (11b5dde) |
-| Two-instance model check | within 0.25 ns | 0.12 ns slow, 0.09 ns typical, 0.08 ns fast | `make pair` on run D after the ECO (11b5dde) |
-| Neighbour clock skew of 0.2 ns | positive slack across the boundary | setup 2.54 ns, hold 0.68 ns | `make pair` on run D after the ECO (11b5dde) |
+| Clock, setup in func | 120 MHz (8.333 ns) at the slow corner | met, WNS +0.273 ns | sign-off |
+| Hold, both modes | met at the slow and fast corners | met, WNS +0.057 ns at the fast corner | sign-off |
+| Slew, capacitance, fanout | within the kit's limits | **one pin over the slew limit** | sign-off |
+| Cells | about 31,000 (ceiling 62,000) | 40,503 synthesized, 47,078 placed | sign-off |
+| Sweep between samples | 3,584 to 3,750 cycles | 3,588 | bench `test=workload` |
+| Outline | die 1,291.20 x 1,803.06 um, frozen | 2,328,111 um2 | sign-off goal |
+| Clock insertion | at most 2.7 ns | 2.26 ns | `make clock-tree` |
+| Clock skew | at most 0.6 ns | 0.31 ns slow, 0.23 ns typical, 0.19 ns fast | `make clock-tree` |
+| Static IR drop | at most 3% per rail | VDD 0.085%, VSS 0.094% | sign-off, fed at 100 um chip straps |
+| Power | no limit | 60.1 mW on the workload at the typical corner | sign-off |
+| DRC, LVS | clean | clean | sign-off |
+| Abutment | every east pin on its west pin | 195 of 195 pins | `make abutment` |
+| Two-instance model check | within 0.25 ns | 0.11 ns slow, 0.09 ns typical, 0.08 ns fast | `make pair` |
+| Neighbour clock skew of 0.2 ns | positive slack across the boundary | setup 1.37 ns, hold 0.69 ns | `make pair` |
+| Seam between two instances | no DRC marker | none | `make seam` |
+| Scan | every flop but three in 8 chains | 8 chains of 799, flushed | `make scan-flush` |
 
-In run D the plan's skew target of 0.35 ns is missed at the slow corner,
-where the skew is 0.58 ns against the 0.6 ns limit. The sign-off figures are
-recorded in `runs/signoff.csv`, written by `signoff run --record` on run D
-after the ECO. Any item left open would stand in `signoff/pending` with its
-figure.
+Open:
+
+- the slew miss above, fixed in the ECO and shown on run E's routed
+  database with `signoff run --only electrical,slack`, but not yet by a
+  clean run
+- `runs/signoff.csv` still holds run D's figures, and the next clean run
+  that passes the rest must renew it with `--record`
+- the record of run E is `runs/clean_run_E.rst`, with its group lines in
+  `runs/signoff_clean_E.txt`
+
+Run D (built stage by stage with the ECO, flow 6828900) had ended
+`SIGNOFF PASS` with skew 0.58 ns at the slow corner and IR drop VSS 0.70%;
+both causes are fixed in the flow, and its record is `runs/third_pass.rst`.
 
 RTL freeze
 ----------
@@ -88,9 +99,10 @@ Other targets:
 | `make cts`, `make route`, `make final` | clock tree, routing, fill and GDS |
 | `make eco` | the post-route ECO on extracted parasitics, and its GDS (`build/flow/results/ihp-sg13g2/usbl/eco`) |
 | `make scan-flush`, `make reset-xcheck` | scan shift through every chain, four-state reset simulation |
-| `make views` | LEF, GDS, Liberty at three corners, netlist, SPEF, SDC and pin order in `build/views` |
+| `make seam` | two instances abutted, the kit's DRC decks on the seam |
+| `make views` | LEF with antenna data, GDS, Liberty at three corners, netlists with and without supply pins, SPEF, resolved SDC, pin order and scan chain order in `build/views` |
 | `make clock-tree`, `make abutment`, `make pair` | insertion and skew, abutment, two-instance model check |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the checks above |
+| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the checks above; `RELEASE=1` runs the command with `--release` |
 
 `build/` is a work folder and is never committed.
 
