@@ -31,9 +31,10 @@ check() {
   fi
 }
 
-# LAYOUT
-if ! make final || ! make eco; then
-  echo "the flow did not reach the final layout"
+# LAYOUT AND VIEWS
+# The views are built before the command, whose rebuilt check compares them with the committed ones.
+if ! make final || ! make eco || ! make views; then
+  echo "the flow did not reach the final layout and its views"
   exit 1
 fi
 
