@@ -272,5 +272,9 @@ Failed or unchecked
 * The run is not signed off. The ECO's slew step was checked on run E's
   routed database only, not in a clean run.
 * The flat setup slack across the abutment with the neighbour skew fell
-  from 2.54 to 1.37 ns. It stays positive, and we have not traced which
-  boundary path moved.
+  from 2.54 to 1.37 ns. It stays positive. The worst path enters at
+  ``smp_in_data[115]`` (1.57 ns flat without skew), and every west input of
+  run E passes two ``sg13g2_dlygate4sd3_1`` around its port buffer before
+  its edge register, while the flat hold slack of that path is 5.0 ns. Hold
+  repair put in far more delay than hold needs there. We have not found at
+  which stage or why.
