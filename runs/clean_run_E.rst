@@ -275,6 +275,8 @@ Failed or unchecked
   from 2.54 to 1.37 ns. It stays positive. The worst path enters at
   ``smp_in_data[115]`` (1.57 ns flat without skew), and every west input of
   run E passes two ``sg13g2_dlygate4sd3_1`` around its port buffer before
-  its edge register, while the flat hold slack of that path is 5.0 ns. Hold
-  repair put in far more delay than hold needs there. We have not found at
-  which stage or why.
+  its edge register. They serve the inputs' minimum delay of -0.2 ns at the
+  fast corner, where the budget lets a neighbour's output change just before
+  the clock. Between two real instances the same path keeps 1.75 ns of hold
+  slack at the fast corner and 5.0 ns at the slow one. Whether one delay cell
+  per input could go has not been checked.
