@@ -83,7 +83,8 @@ carries the figures of the block's side:
 - every pin: ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` per
   layer, the block's own wiring of the port net
 
-Inside the block every abutted net reaches exactly one cell. In run E each
+Inside the block every abutted net reaches exactly one cell. In run E (and
+run F, whose layout is the same at the boundary) each
 west input drives one hold delay cell (``sg13g2_dlygate4sd3_1``) at most
 196 um from its pin, the input nets carry 123 antenna diodes of the
 block, and each east output is driven by one ``sg13g2_buf_1`` at most 146 um
@@ -256,15 +257,16 @@ Hand-off views
      - each chain's scan-in port, flops in shift order and scan-out port
 
 ``make views`` builds all of them from the routed database of a clean
-``make signoff`` run.
+``make signoff`` run. The LEF, the three Liberty models and the pin order of
+the release set are kept in ``views/``, and every ``make signoff`` compares
+its rebuilt views with them.
 
 Measured on the routed layout
 -----------------------------
 
-The figures below are from run E, the first ``make signoff`` from a clean
-checkout (commit 2f9390d). Run E met setup and hold at every corner but
-missed the slew limit at one SRAM input, so it is not signed off, and the
-views will be rebuilt from the run that passes:
+The figures below are from run F, the clean ``make signoff`` of commit
+b876db5 that signed the block off. The views in ``views/`` are built from
+its final database:
 
 - clock insertion 2.26 ns at the slow corner with extracted parasitics and
   the 5% late derate, skew 0.31 ns (slow), 0.23 ns (typical) and 0.19 ns

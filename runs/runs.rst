@@ -14,6 +14,8 @@ commit 6828900 with the post-route ECO stage of the final row, run on
 fitted wire parasitics ("Third pass"). Run E is the first ``make signoff``
 from a clean checkout, commit 2f9390d, run on 2026-12-21 with 8 threads
 ("Clean run E"); its rows up to global routing are the flow's own figures.
+Run F repeats it from commit b876db5, with the same layout up to the ECO
+("Clean run F").
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +201,12 @@ from a clean checkout, commit 2f9390d, run on 2026-12-21 with 8 threads
      - 0, LVS clean
      - 47,078
      - SIGNOFF FAIL (one SRAM input over the slew limit, record); own checks all pass, skew 0.31 ns
+   * - clean F
+     - make signoff from a clean clone, post-route ECO, GDS, full sign-off
+     - +0.277
+     - 0.00
+     - +0.057
+     - 0
+     - 0, LVS clean
+     - 47,079
+     - SIGNOFF FAIL on record only, then SIGNOFF PASS with --record; one slew buffer in the ECO; own checks all pass
