@@ -8,6 +8,20 @@ synth = "build/flow/results/ihp-sg13g2/usbl/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/usbl/eco/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/usbl/eco/6_final.gds"
 
+# HAND-OFF VIEWS
+# The release set in views/ is compared with the views that make views rebuilds.
+[[rebuilt]]
+committed = "views/usbl.lef"
+built = "build/views/usbl.lef"
+
+[[rebuilt]]
+committed = "views/usbl_*.lib"
+built = "build/views/usbl_*.lib"
+
+[[rebuilt]]
+committed = "views/usbl_pins.csv"
+built = "build/views/usbl_pins.csv"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
