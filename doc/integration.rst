@@ -84,7 +84,7 @@ carries the figures of the block's side:
   layer, the block's own wiring of the port net
 
 Inside the block every abutted net reaches exactly one cell. In run E (and
-run F, whose layout is the same at the boundary) each
+runs F and release 1.0, whose layout is the same at the boundary) each
 west input drives one hold delay cell (``sg13g2_dlygate4sd3_1``) at most
 196 um from its pin, the input nets carry 123 antenna diodes of the
 block, and each east output is driven by one ``sg13g2_buf_1`` at most 146 um
@@ -266,7 +266,8 @@ Measured on the routed layout
 
 The figures below are from run F, the clean ``make signoff`` of commit
 b876db5 that signed the block off. The views in ``views/`` are built from
-its final database:
+its final database. The release run of release 1.0 (commit 6b5fb0b) rebuilt
+the same layout and the same views, and gave the same figures:
 
 - clock insertion 2.26 ns at the slow corner with extracted parasitics and
   the 5% late derate, skew 0.31 ns (slow), 0.23 ns (typical) and 0.19 ns

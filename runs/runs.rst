@@ -15,7 +15,9 @@ fitted wire parasitics ("Third pass"). Run E is the first ``make signoff``
 from a clean checkout, commit 2f9390d, run on 2026-12-21 with 8 threads
 ("Clean run E"); its rows up to global routing are the flow's own figures.
 Run F repeats it from commit b876db5, with the same layout up to the ECO
-("Clean run F").
+("Clean run F"). The release run of release 1.0 is a ``make signoff
+RELEASE=1`` from a clean clone of commit 6b5fb0b, with run F's layout
+("Release 1.0").
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +212,12 @@ Run F repeats it from commit b876db5, with the same layout up to the ECO
      - 0, LVS clean
      - 47,079
      - SIGNOFF FAIL on record only, then SIGNOFF PASS with --record; one slew buffer in the ECO; own checks all pass
+   * - release 1.0
+     - make signoff RELEASE=1 from a clean clone of 6b5fb0b, full sign-off with --release
+     - +0.277
+     - 0.00
+     - +0.057
+     - 0
+     - 0, LVS clean
+     - 47,079
+     - SIGNOFF PASS, record and rebuilt passing; layout and views equal to run F's; own checks all pass

@@ -20,7 +20,7 @@ VIEW_SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 VIEW_CELL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(VIEW_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 
-.PHONY: views pair abutment clock-tree seam
+.PHONY: views pair abutment clock-tree seam west-edge
 
 views: $(VIEWS_OUT)/layout.tcl $(VIEW_LIBERTY) $(VIEWS_OUT)/usbl.gds $(VIEW_SDC)
 
@@ -79,3 +79,11 @@ seam: $(VIEWS_OUT)/usbl.gds $(VIEWS_OUT)/layout.tcl
 clock-tree: $(VIEWS_OUT)/layout.tcl
 	CLOCK_ODB=$(VIEWS_ODB) CLOCK_SPEF_DIR=$(VIEWS_OUT) CLOCK_OUT=$(CLOCK_OUT) \
 	  $(VIEW_OPENROAD) scripts/clock_tree.tcl
+
+# West inputs: placement of the cells between pin and flop, and hold at the fast corner without one delay cell.
+WEST_CORNER ?= fast_1p32V_m40C
+west-edge: $(VIEWS_OUT)/layout.tcl
+	WEST_ODB=$(VIEWS_ODB) WEST_SPEF=$(VIEWS_OUT)/usbl_$(WEST_CORNER).spef WEST_OUT=$(VIEWS_OUT) CORNER=$(WEST_CORNER) \
+	  $(VIEW_OPENROAD) scripts/west_edge.tcl > $(VIEWS_OUT)/west_edge_$(WEST_CORNER).log 2>&1 \
+	  || (tail -20 $(VIEWS_OUT)/west_edge_$(WEST_CORNER).log; exit 1)
+	grep '^WEST' $(VIEWS_OUT)/west_edge_$(WEST_CORNER).log

@@ -10,18 +10,17 @@ each channel's phase and the unwrapped baseline differences on an in-band
 packet chain. The chip abuts four instances in a row, and the sample bus and
 the chain pass through each of them from west to east.
 
-<img src="runs/usbl_routed_small.png" width="420" alt="routed layout of run E: SRAMs, units, clock trunk and pin bands">
+<img src="runs/usbl_routed_small.png" width="420" alt="routed layout of release 1.0: SRAMs, units, clock trunk and pin bands">
 
-The block is **signed off** at the specification's targets by run F, one
-`make signoff` from a clean clone of commit b876db5 (8 threads, 9,772 s).
-The command ended `SIGNOFF FAIL usbl (not signed off): 29 passed; failed:
-record`, because `runs/signoff.csv` still held run D's figures, and every own
-check passed. `signoff run signoff/usbl.toml --record` on the same build,
-without a rebuild, then ended `SIGNOFF PASS usbl: 29 passed` (record not applicable, as it wrote the figures), and
-`runs/signoff.csv` now holds run F's figures. `signoff/pending` is empty. The
-table gives the specification's targets against run F's figures.
+The block is **signed off** at the specification's targets and released as
+**release 1.0**, commit 6b5fb0b. Its release run was one `make signoff
+RELEASE=1` from a clean clone of that commit (8 threads, 7,201 s). The
+command ran with `--release` and ended `SIGNOFF PASS usbl: 31 passed; not
+applicable: frozen, levels, faults`, with `record` and `rebuilt` passing,
+and all six own checks passed. `signoff/pending` is empty. The table gives
+the specification's targets against the release run's figures.
 
-| Target | Specification | Run F | From |
+| Target | Specification | Release 1.0 | From |
 |---|---|---|---|
 | Clock, setup in func | 120 MHz (8.333 ns) at the slow corner | met, WNS +0.277 ns | sign-off |
 | Hold, both modes | met at the slow and fast corners | met, WNS +0.057 ns at the fast corner | sign-off |
@@ -40,22 +39,45 @@ table gives the specification's targets against run F's figures.
 | Seam between two instances | no DRC marker | none | `make seam` |
 | Scan | every flop but three in 8 chains | 8 chains of 799, flushed | `make scan-flush` |
 
-Open:
+Release 1.0
+-----------
 
-- release 1.0: the release run (`make signoff RELEASE=1` from a clean
-  checkout of the release commit) has not been made yet
-- the latest clock sink at 2.26 ns stays over the plan's 2.2 ns budget
-  (within the 2.7 ns limit)
-- every west input passes two hold delay cells, which cost setup across the
-  abutment (1.37 ns left with the neighbour skew); whether one could go has
-  not been checked
+Release 1.0 is commit 6b5fb0b. The release run rebuilt the layout of run F
+(the clean run that first signed the block off, commit b876db5) with equal
+database checksums, and its views equal the committed ones byte for byte.
+The record is `runs/release_1_0.rst`, with the group lines in
+`runs/signoff_release_1_0.txt`.
 
-Run E, the first clean run (commit 2f9390d), had failed on one SRAM input
-over its slew limit, which the post-route ECO now buffers. Records:
-`runs/clean_run_F.rst` and `runs/clean_run_E.rst`, with the group lines in
-`runs/signoff_clean_F.txt`, `runs/signoff_record_F.txt` and
-`runs/signoff_clean_E.txt`. Run D (built stage by stage, flow 6828900) is in
-`runs/third_pass.rst`.
+The hand-off set:
+
+| View | Where |
+|---|---|
+| LEF with antenna data | `views/usbl.lef` |
+| Liberty, slow, typical and fast | `views/usbl_slow_1p08V_125C.lib`, `views/usbl_typ_1p20V_25C.lib`, `views/usbl_fast_1p32V_m40C.lib` |
+| pin order | `views/usbl_pins.csv` |
+| GDS, netlists with and without supply pins, SPEF at three corners, SDC of both modes, scan chain order | built by `make views` into `build/views`, not committed |
+| integration notes | `doc/integration.rst` |
+
+Closed in this release: every target of the specification, the views and
+their antenna data, the seam check, and the integration notes.
+
+Open, none of which fails a target:
+
+- The west inputs' delay cells and port buffers lie far from their pins.
+  `make west-edge` on the release build gives a pin-to-flop path of 460 um
+  on average and 971 um at worst, and the worst path across the abutment
+  keeps 1.37 ns of setup slack with the neighbour skew. Each input needs
+  both delay cells for hold at the fast corner (24 inputs would miss
+  without one).
+- The latest clock sink at 2.26 ns is over the plan's 2.2 ns budget
+  (within the 2.7 ns limit).
+- With `--release` the command's DRC runs the kit's main deck only, for a
+  block of over 10,000 cells. The extra deck ran clean in run F on the same
+  layout. Metal density is left to the chip.
+
+Earlier runs: run F in `runs/clean_run_F.rst`, run E (which failed on one
+SRAM input over its slew limit, now buffered by the post-route ECO) in
+`runs/clean_run_E.rst`, run D in `runs/third_pass.rst`.
 
 RTL freeze
 ----------
@@ -105,6 +127,7 @@ Other targets:
 | `make seam` | two instances abutted, the kit's DRC decks on the seam |
 | `make views` | LEF with antenna data, GDS, Liberty at three corners, netlists with and without supply pins, SPEF, resolved SDC, pin order and scan chain order in `build/views` |
 | `make clock-tree`, `make abutment`, `make pair` | insertion and skew, abutment, two-instance model check |
+| `make west-edge` | pin-to-flop placement of the west inputs, and their hold at the fast corner without one delay cell |
 | `make signoff` | everything from a clean checkout to GDS, the sign-off command and the checks above; `RELEASE=1` runs the command with `--release` |
 
 `build/` is a work folder and is never committed.
