@@ -121,10 +121,15 @@ forth along the edge for 967 um. ``make west-edge``
 flop. On the release build, all 195 pass a delay cell, a port buffer and a
 second delay cell, and the Manhattan path from the pin through them to the
 flop is 460 um on average and 971 um at worst (``smp_in_data[106]``). 191
-paths exceed 200 um. We have not traced at which stage the cells moved
-apart. A likely cause is the crowding along the edge, since the 195 pins
-share a band of 163 um and each brings a tie cell, two delay cells, a buffer
-and a scan flop.
+paths exceed 200 um. With ``WEST_TIMING=0`` the same target reads only the
+placement of an earlier stage's database. After detailed placement each
+input passes only its port buffer, and the path is 57 um on average and 113
+um at worst. The two delay cells come from the hold repair of the clock-tree
+stage (``flow/cts_repair.tcl``), and after it the path is 424 um on average
+and 866 um at worst (971 um after global routing). The repair is the stage
+to change in a later release. Why it places the cells so far away was not
+traced. The 195 pins share a band of 163 um, and the band is already full of
+port buffers, flops and their tie cells.
 
 The same target checks whether one delay cell of each west input could go.
 At the fast corner, on the release views' parasitics and the func
@@ -143,8 +148,8 @@ Open
 ----
 
 * The west edge's spread of delay cells and port buffers, above. The margin
-  is 1.369 ns, so nothing fails, but a later release should keep these cells
-  at their pins (placement regions along the pin band, or a wider band).
+  is 1.369 ns, so nothing fails, but a later release should keep the delay
+  cells of the clock-tree stage's hold repair at their pins.
 * The latest clock sink at 2.263 ns is over the plan's 2.2 ns budget for
   insertion. The specification's limit of 2.7 ns is met.
 * Slice 4 of the lane array is placed in the corridor between H1 and H3,

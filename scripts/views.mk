@@ -81,9 +81,14 @@ clock-tree: $(VIEWS_OUT)/layout.tcl
 	  $(VIEW_OPENROAD) scripts/clock_tree.tcl
 
 # West inputs: placement of the cells between pin and flop, and hold at the fast corner without one delay cell.
+# WEST_TIMING=0 reads only the placement, so WEST_ODB may be any stage's database.
 WEST_CORNER ?= fast_1p32V_m40C
-west-edge: $(VIEWS_OUT)/layout.tcl
-	WEST_ODB=$(VIEWS_ODB) WEST_SPEF=$(VIEWS_OUT)/usbl_$(WEST_CORNER).spef WEST_OUT=$(VIEWS_OUT) CORNER=$(WEST_CORNER) \
+WEST_TIMING ?= 1
+WEST_ODB ?= $(VIEWS_ODB)
+west-edge: $(if $(filter 1,$(WEST_TIMING)),$(VIEWS_OUT)/layout.tcl)
+	mkdir -p $(VIEWS_OUT)
+	WEST_ODB=$(WEST_ODB) WEST_SPEF=$(VIEWS_OUT)/usbl_$(WEST_CORNER).spef WEST_OUT=$(VIEWS_OUT) CORNER=$(WEST_CORNER) \
+	  WEST_TIMING=$(WEST_TIMING) \
 	  $(VIEW_OPENROAD) scripts/west_edge.tcl > $(VIEWS_OUT)/west_edge_$(WEST_CORNER).log 2>&1 \
 	  || (tail -20 $(VIEWS_OUT)/west_edge_$(WEST_CORNER).log; exit 1)
 	grep '^WEST' $(VIEWS_OUT)/west_edge_$(WEST_CORNER).log

@@ -2,15 +2,20 @@ source scripts/corners.tcl
 
 set corner $::env(CORNER)
 check_corner $corner
-read_corner_libraries $corner
 read_db $::env(WEST_ODB)
 set block [ord::get_db_block]
-if {[clock_tree_sinks $block] > 8} {
-  error "no clock tree in $::env(WEST_ODB)"
+
+# With WEST_TIMING = 0 only the placement is read, so that earlier stages can be compared.
+set timing [expr {$::env(WEST_TIMING) != 0}]
+if {$timing} {
+  if {[clock_tree_sinks $block] > 8} {
+    error "no clock tree in $::env(WEST_ODB)"
+  }
+  set ::clock_tree_built 1
+  read_corner_libraries $corner
+  read_spef $::env(WEST_SPEF)
+  read_sdc constraints/usbl_func.sdc
 }
-set ::clock_tree_built 1
-read_spef $::env(WEST_SPEF)
-read_sdc constraints/usbl_func.sdc
 set delay_cell sg13g2_dlygate4sd3_1
 
 # CELL CHAINS
@@ -83,7 +88,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
   lassign [input_chain $bterm] length masters
-  lassign [delay_cells [get_ports $name]] slack delays
+  lassign {0.0 {}} slack delays
+  if {$timing} {
+    lassign [delay_cells [get_ports $name]] slack delays
+  }
   incr count
   set total [expr {$total + $length}]
   if {$length > $longest} {
@@ -106,4 +114,6 @@ close $table
 
 puts [format "WEST %s: %d inputs, pin to first flop %.1f um on average, %.1f um at worst (%s), %d over 200 um" \
   $corner $count [expr {$total / $count}] $longest $longest_pin $over]
-puts [format "WEST %s: without the faster delay cell, %d inputs miss hold, worst %.3f ns" $corner $misses $worst_without]
+if {$timing} {
+  puts [format "WEST %s: without the faster delay cell, %d inputs miss hold, worst %.3f ns" $corner $misses $worst_without]
+}

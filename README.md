@@ -65,9 +65,10 @@ Open, none of which fails a target:
 
 - The west inputs' delay cells and port buffers lie far from their pins.
   `make west-edge` on the release build gives a pin-to-flop path of 460 um
-  on average and 971 um at worst, and the worst path across the abutment
-  keeps 1.37 ns of setup slack with the neighbour skew. Each input needs
-  both delay cells for hold at the fast corner (24 inputs would miss
+  on average and 971 um at worst, against 57 um before the clock-tree
+  stage's hold repair added the two delay cells. The worst path across the
+  abutment keeps 1.37 ns of setup slack with the neighbour skew. Each input
+  needs both delay cells for hold at the fast corner (24 inputs would miss
   without one).
 - The latest clock sink at 2.26 ns is over the plan's 2.2 ns budget
   (within the 2.7 ns limit).
@@ -127,7 +128,7 @@ Other targets:
 | `make seam` | two instances abutted, the kit's DRC decks on the seam |
 | `make views` | LEF with antenna data, GDS, Liberty at three corners, netlists with and without supply pins, SPEF, resolved SDC, pin order and scan chain order in `build/views` |
 | `make clock-tree`, `make abutment`, `make pair` | insertion and skew, abutment, two-instance model check |
-| `make west-edge` | pin-to-flop placement of the west inputs, and their hold at the fast corner without one delay cell |
+| `make west-edge` | pin-to-flop placement of the west inputs, and their hold at the fast corner without one delay cell (`WEST_TIMING=0 WEST_ODB=...` for the placement of any stage) |
 | `make signoff` | everything from a clean checkout to GDS, the sign-off command and the checks above; `RELEASE=1` runs the command with `--release` |
 
 `build/` is a work folder and is never committed.
