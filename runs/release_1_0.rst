@@ -33,7 +33,10 @@ main figure with ``runs/signoff.csv`` (run F) and found them equal.
 With ``--release``, the command's DRC ran the kit's main deck only (590
 rules) and noted "the kit's extra rules were not run: this is a release of
 over 10,000 cells". Run F had run both decks (862 rules) on the same layout,
-with no marker.
+with no marker. After the release run, ``signoff run signoff/usbl.toml
+--only drc`` without ``--release`` ran both decks (862 rules) on the release
+run's own build, with its own output folder, and passed with no marker in
+2,476 s (``runs/signoff_release_1_0.txt``).
 
 Results
 -------
@@ -154,6 +157,6 @@ Open
   insertion. The specification's limit of 2.7 ns is met.
 * Slice 4 of the lane array is placed in the corridor between H1 and H3,
   not over H4, since the flow uses no region constraints.
-* The release run's DRC did not run the kit's extra rules (above). Density
-  was not checked in either run and is left to the chip (see the
-  integration notes).
+* The release run's own DRC did not run the kit's extra rules. They were
+  run on its build afterwards and passed (above). Density was not checked
+  in any run and is left to the chip (see the integration notes).

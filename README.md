@@ -72,9 +72,14 @@ Open, none of which fails a target:
   without one).
 - The latest clock sink at 2.26 ns is over the plan's 2.2 ns budget
   (within the 2.7 ns limit).
-- With `--release` the command's DRC runs the kit's main deck only, for a
-  block of over 10,000 cells. The extra deck ran clean in run F on the same
-  layout. Metal density is left to the chip.
+- Slice 4 of the lane array is placed between H1 and H3, not over H4, as
+  the flow uses no region constraints.
+- Metal density is not checked and is left to the chip, as are the other
+  items listed in the integration notes.
+
+With `--release` the command's DRC runs the kit's main deck only, for a
+block of over 10,000 cells. `signoff run signoff/usbl.toml --only drc` then
+ran both decks (862 rules) on the release run's build and passed.
 
 Earlier runs: run F in `runs/clean_run_F.rst`, run E (which failed on one
 SRAM input over its slew limit, now buffered by the post-route ECO) in
