@@ -28,7 +28,8 @@ the release database are byte for byte equal to the committed set in
 ``views/`` (LEF, three Liberty models, pin order), so ``rebuilt`` passed on
 all five. The GDS has the same size as run F's and differs only in the date
 fields of its 219 library and structure records. ``record`` compared every
-main figure with ``runs/signoff.csv`` (run F) and found them equal.
+main figure with ``runs/signoff.csv`` (run F) and found them equal to the
+file's precision.
 
 With ``--release``, the command's DRC ran the kit's main deck only (590
 rules) and noted "the kit's extra rules were not run: this is a release of
