@@ -23,5 +23,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 
-# Decap cells break M1.b next to some cells, so the rows are filled with plain fill cells only.
+# DECAP AND FILL
+# Decap cells placed after detailed routing break M1.b next to some cells, so decap.tcl places them before
+# it, up to a capacitance target, and the rows are then filled with plain fill cells only. The
+# specification asks for at least 3 x P / (V^2 f) of the standard cells, 3 x 215.6 pF = 647 pF from release
+# 1.0's workload power at the typical corner without the SRAMs (60.09 - 22.83 = 37.26 mW at 1.2 V and
+# 120 MHz), checked at 650 pF on the signed-off database (scripts/decap_check.tcl). 720 pF are placed, so
+# that the post-route ECO can take decap off the sites that its new cells need.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_TARGET_PF = 720
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

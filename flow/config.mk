@@ -58,11 +58,12 @@ export MAX_ROUTING_LAYER = Metal5
 # route and the same 8 scan chains of 799 flops. It adds about 3 minutes at 4 threads.
 export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60                  # the slices' planned local density
-# The ports are buffered by port_buffers.tcl, and edge_cells.tcl holds the port buffers and edge registers
-# at their pins through global placement and legalization.
+# The ports are buffered by port_buffers.tcl, which also puts two delay cells behind each west input's port
+# buffer, and edge_cells.tcl holds the port buffers, those delay cells and the edge registers at their pins
+# through global placement and legalization. The spare cells are added after global placement (spares.tcl).
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/edge_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 

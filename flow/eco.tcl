@@ -167,7 +167,29 @@ report_state "Base"
 step_done "Loading and extraction"
 
 # REPAIR
-remove_fillers
+# Only the plain fill is removed. The decap cells, which the kit also marks as fill, stay, except on the
+# sites that the new and resized cells need (below), and the rows are filled again with plain fill.
+proc is_decap { inst } {
+  return [string match sg13g2_decap_* [[$inst getMaster] getName]]
+}
+proc decap_pf { } {
+  set total 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    switch [[$inst getMaster] getName] {
+      sg13g2_decap_8 { set total [expr { $total + 0.048 }] }
+      sg13g2_decap_4 { set total [expr { $total + 0.024 }] }
+    }
+  }
+  return $total
+}
+set plain_fill 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isFiller] && ![is_decap $inst] } {
+    odb::dbInst_destroy $inst
+    incr plain_fill
+  }
+}
+utl::info FLW 841 [format "Removed %d plain fill cells; decap %.1f pF stays." $plain_fill [decap_pf]]
 set before_placement [placement_state]
 set before_pins [net_pins]
 
@@ -269,6 +291,42 @@ report_state "After repair_timing"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 step_done "repair_timing -hold"
 
+# DECAP UNDER NEW CELLS
+# A decap cell that a new, moved or resized cell overlaps where the repair put it is removed, so that the
+# cell is legalized beside its net; every other decap cell stays locked with the unchanged cells.
+set decap_rows [dict create]
+foreach inst [$block getInsts] {
+  if { [is_decap $inst] } {
+    dict lappend decap_rows [lindex [$inst getLocation] 1] $inst
+  }
+}
+set removed_decap 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [is_decap $inst] || ([dict exists $before_placement $name] && [dict get $before_placement $name] eq
+       [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]) } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict for { y decaps } $decap_rows {
+    if { $y >= [$box yMax] || $y + [[$inst getMaster] getHeight] <= [$box yMin] } {
+      continue
+    }
+    set kept {}
+    foreach decap $decaps {
+      set other [$decap getBBox]
+      if { [$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] } {
+        odb::dbInst_destroy $decap
+        incr removed_decap
+      } else {
+        lappend kept $decap
+      }
+    }
+    dict set decap_rows $y $kept
+  }
+}
+utl::info FLW 842 [format "Removed %d decap cells under new, moved or resized cells; %.1f pF stays." $removed_decap [decap_pf]]
+
 # LEGALIZE
 # Cells that the repair left alone are locked, so that only new and resized cells move.
 set locked {}
@@ -365,7 +423,9 @@ while { [check_antennas] && $antenna_rounds < 5 } {
 step_done "Antenna repair, $antenna_rounds rounds"
 
 # FILL
+# The free sites, those of the removed decap among them, take plain fill.
 filler_placement $::env(FILL_CELLS)
+utl::info FLW 843 [format "Decap after the ECO: %.1f pF." [decap_pf]]
 check_placement -verbose
 global_connect
 step_done "Fill"

@@ -117,12 +117,69 @@ proc input_net { inst } {
   }
 }
 
+proc west_cells { buffer } {
+  # The delay cells behind a west port buffer, in order, and then the registers that they feed.
+  set cells {}
+  set inst $buffer
+  for { set step 0 } { $step < 8 } { incr step } {
+    set loads {}
+    foreach iterm [[output_net $inst] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] == 1 && [string match sg13g2_dlygate* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+      set inst [[lindex $loads 0] getInst]
+      lappend cells $inst
+      continue
+    }
+    foreach iterm $loads {
+      if { [is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "D" } {
+        lappend cells [$iterm getInst]
+      }
+    }
+    break
+  }
+  return $cells
+}
+
+proc east_cells { buffer } {
+  # The delay cells in front of an east port buffer, from the buffer back, and then the register that
+  # drives them.
+  set cells {}
+  set inst $buffer
+  for { set step 0 } { $step < 8 } { incr step } {
+    set driver [[input_net $inst] getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
+      lappend cells $inst
+      continue
+    }
+    if { [is_flop $inst] } {
+      lappend cells $inst
+    }
+    break
+  }
+  return $cells
+}
+
+proc row_center { inst } {
+  global row_height
+  return [expr { [lindex [$inst getLocation] 1] + $row_height / 2 }]
+}
+
 # EDGE CELLS
 # Each west input is registered at its pin and each east output leaves a register at its pin. The port
 # buffers and those registers are placed there as firm cells ahead of global placement and again ahead of
 # legalization, so that the boundary nets stay short and the block's timing views agree with flat timing.
 # Left to legalization, they were pushed up to 120 um inwards once repair had filled the band around them.
 # Firm cells take no new buffer in front of them, so the later stages release them.
+# A west input's or east output's port buffer, its delay cells and its register are placed in a row as one
+# group, from the lowest pin up, each group on the free sites nearest its pin, so that the path between pin
+# and register stays short.
 set ::edge_cells {}
 set core_x0 [$core xMin]
 set core_x1 [$core xMax]
@@ -130,7 +187,10 @@ set core_y0 [$core yMin]
 set west 0
 set east 0
 set south 0
-set registers {}
+set west_cells 0
+set west_ports {}
+set east_ports {}
+set east_cells 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set buffer [port_buffer $bterm]
@@ -139,29 +199,35 @@ foreach bterm [$block getBTerms] {
   }
   lassign [pin_center $bterm] pin_x pin_y
   if { [string match smp_in_* $name] || [string match chain_in_* $name] } {
-    place_near $buffer $core_x0 $pin_y 1
-    foreach iterm [[output_net $buffer] getITerms] {
-      set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [is_flop $inst] && [[$iterm getMTerm] getName] eq "D" } {
-        lappend registers [list $inst $core_x0 $pin_y 1]
-      }
-    }
-    incr west
+    lappend west_ports [list $pin_y $buffer]
   } elseif { [string match smp_out_* $name] || [string match chain_out_* $name] } {
-    place_near $buffer $core_x1 $pin_y -1
-    set driver [[input_net $buffer] getFirstOutput]
-    if { $driver != "NULL" && [is_flop [$driver getInst]] } {
-      lappend registers [list [$driver getInst] $core_x1 $pin_y -1]
-    }
-    incr east
+    lappend east_ports [list $pin_y $buffer]
   } else {
     place_near $buffer [expr { $pin_x - [[$buffer getMaster] getWidth] / 2 }] $core_y0 0
     incr south
   }
 }
-
-# The buffers take the sites next to the pins first, and the registers follow behind them.
-foreach register $registers {
-  place_near {*}$register
+foreach port [lsort -integer -index 0 $east_ports] {
+  lassign $port pin_y buffer
+  set x [place_near $buffer $core_x1 $pin_y -1]
+  set y [row_center $buffer]
+  foreach inst [east_cells $buffer] {
+    set x [place_near $inst $x $y -1]
+    set y [row_center $inst]
+    incr east_cells
+  }
+  incr east
 }
-utl::info FLW 952 "Edge cells held at their pins: [llength $::edge_cells] ($west west, $east east and $south south port buffers, [llength $registers] registers)."
+foreach port [lsort -integer -index 0 $west_ports] {
+  lassign $port pin_y buffer
+  set x [place_near $buffer $core_x0 $pin_y 1]
+  set y [row_center $buffer]
+  foreach inst [west_cells $buffer] {
+    set x [place_near $inst $x $y 1]
+    set y [row_center $inst]
+    incr west_cells
+  }
+  incr west
+}
+utl::info FLW 952 "Edge cells held at their pins: [llength $::edge_cells] ($west west, $east east and $south south port buffers,\
+  $west_cells west and $east_cells east delay cells and registers)."

@@ -20,6 +20,8 @@ REPLICA_BAND_UM = 60.0
 CLOCK_CORNER_UM = 50.0
 CHAINS = 8
 OUTSIDE_CHAINS = (r"u_reset\.retime_q", r"u_bist\.scan_en_q")
+# The spare flops of the layout (flow/spares.tcl) are not in the scan chains.
+SPARE_FLOP = r"spare_r\d+c\d+_flop$"
 TOP_LAYER = "Metal5"
 BOTTOM_LAYER = "Metal2"
 
@@ -470,11 +472,13 @@ def check_chains(data):
     for flop in retime:
         if flop["name"] in flops:
             faults.append(f"{flop['name']} is a scan flop")
-    stray = [name for name in data["plain_flops"] if not any(re.match(p, name) for p in OUTSIDE_CHAINS)]
+    spares = [name for name in data["plain_flops"] if re.match(SPARE_FLOP, name)]
+    outside = [name for name in data["plain_flops"] if name not in spares]
+    stray = [name for name in outside if not any(re.match(p, name) for p in OUTSIDE_CHAINS)]
     if stray:
         faults.append(f"{len(stray)} flops without scan, such as {stray[0]}")
     detail = (f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops, {len(in_chain)} flops in all, "
-              f"outside: {', '.join(sorted(data['plain_flops']))}")
+              f"outside: {', '.join(sorted(outside))} and {len(spares)} spare flops")
     return not faults, "; ".join(faults[:4]) or detail
 
 

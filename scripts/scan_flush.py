@@ -14,8 +14,10 @@ MARGIN = 16
 BENCH = ROOT / "tests" / "scan" / "scan_flush_tb.sv"
 
 # Kept off the chains on purpose: the reset retiming flops follow rst_n in capture, and the
-# BIST scan-enable delay must not hold shift data in the first cycle after shift.
+# BIST scan-enable delay must not hold shift data in the first cycle after shift. The spare flops of the
+# layout (flow/spares.tcl) serve no function until a metal-only change, and are not in the scan chains.
 UNCHAINED = ("u_reset.retime_q", "u_bist.scan_en_q")
+SPARE = re.compile(r"spare_r\d+c\d+_flop$")
 
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w+)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
@@ -121,13 +123,21 @@ def main():
                     failures.append(f"{strip_name(flop.name)} is on chain {chain} but must stay off the chains")
                 owner[flop.name] = chain
         unchained = []
+        spares = 0
         for instance in netlist.instances:
             if instance.cell in library.flops and instance.name not in owner:
                 if strip_name(instance.name).startswith(UNCHAINED):
                     unchained.append(strip_name(instance.name))
+                elif SPARE.match(strip_name(instance.name)):
+                    spares += 1
                 else:
                     failures.append(f"flop {strip_name(instance.name)} ({instance.cell}) is on no chain")
-        say(f"flops on chains: {len(owner)}, kept off on purpose: {', '.join(sorted(unchained)) or 'none'}")
+        for chain, (flops, _, _) in enumerate(chains):
+            for flop in flops:
+                if SPARE.match(strip_name(flop.name)):
+                    failures.append(f"spare flop {strip_name(flop.name)} is on chain {chain}")
+        say(f"flops on chains: {len(owner)}, kept off on purpose: {', '.join(sorted(unchained)) or 'none'}, "
+            f"spare flops off the chains: {spares}")
 
         # STIMULUS
         lengths = [len(flops) for flops, _, _ in chains]

@@ -57,6 +57,9 @@ check clock_tree make clock-tree
 check abutment make abutment
 check pair make pair
 check seam make seam
+check west_edge make west-edge
+check decap make decap
+check lef_compare make lef-compare
 
 # RESULT
 # Only the sign-off command prints a SIGNOFF verdict. The last line gives it with the own checks' count.

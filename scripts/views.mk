@@ -20,7 +20,7 @@ VIEW_SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 VIEW_CELL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(VIEW_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 
-.PHONY: views pair abutment clock-tree seam west-edge
+.PHONY: views pair abutment clock-tree seam west-edge decap lef-compare
 
 views: $(VIEWS_OUT)/layout.tcl $(VIEW_LIBERTY) $(VIEWS_OUT)/usbl.gds $(VIEW_SDC)
 
@@ -35,7 +35,7 @@ $(VIEWS_OUT)/layout.tcl: $(VIEWS_ODB) $(VIEWS_SPEF) scripts/views.tcl scripts/co
 	VIEWS_OUT=$(VIEWS_OUT) $(VIEW_OPENROAD) scripts/lef_read.tcl > $(VIEWS_OUT)/lef_read.log 2>&1 \
 	  && ! grep -E '^\[(WARNING|ERROR)' $(VIEWS_OUT)/lef_read.log || (rm -f $@; cat $(VIEWS_OUT)/lef_read.log; exit 1)
 	cat $(VIEWS_OUT)/lef_read.log >> $(VIEWS_OUT)/views.log
-	grep -E '^(PINS|NETLIST|SCAN|ANTENNA|LEF|CLOCK|SPEF)' $(VIEWS_OUT)/views.log
+	grep -E '^(PINS|SPARES|NETLIST|SCAN|ANTENNA|LEF|CLOCK|SPEF)' $(VIEWS_OUT)/views.log
 
 # LIBERTY
 # One corner a session, each from the func SDC without the clock pin's driver.
@@ -80,15 +80,29 @@ clock-tree: $(VIEWS_OUT)/layout.tcl
 	CLOCK_ODB=$(VIEWS_ODB) CLOCK_SPEF_DIR=$(VIEWS_OUT) CLOCK_OUT=$(CLOCK_OUT) \
 	  $(VIEW_OPENROAD) scripts/clock_tree.tcl
 
-# West inputs: placement of the cells between pin and flop, and hold at the fast corner without one delay cell.
-# WEST_TIMING=0 reads only the placement, so WEST_ODB may be any stage's database.
-WEST_CORNER ?= fast_1p32V_m40C
+# West inputs and east outputs: the cells between pin and register, the slews of those boundary nets, and
+# hold at the fast corner without one delay cell. Fails on a west pin-to-register path of 150 um or more, or
+# a boundary slew of 0.3 ns or more at the slow corner. WEST_TIMING=0 reads only the placement, so WEST_ODB
+# may be any stage's database.
+WEST_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
 WEST_TIMING ?= 1
 WEST_ODB ?= $(VIEWS_ODB)
 west-edge: $(if $(filter 1,$(WEST_TIMING)),$(VIEWS_OUT)/layout.tcl)
 	mkdir -p $(VIEWS_OUT)
-	WEST_ODB=$(WEST_ODB) WEST_SPEF=$(VIEWS_OUT)/usbl_$(WEST_CORNER).spef WEST_OUT=$(VIEWS_OUT) CORNER=$(WEST_CORNER) \
-	  WEST_TIMING=$(WEST_TIMING) \
-	  $(VIEW_OPENROAD) scripts/west_edge.tcl > $(VIEWS_OUT)/west_edge_$(WEST_CORNER).log 2>&1 \
-	  || (tail -20 $(VIEWS_OUT)/west_edge_$(WEST_CORNER).log; exit 1)
-	grep '^WEST' $(VIEWS_OUT)/west_edge_$(WEST_CORNER).log
+	status=0; for corner in $(if $(filter 1,$(WEST_TIMING)),$(WEST_CORNERS),$(firstword $(WEST_CORNERS))); do \
+	  WEST_ODB=$(WEST_ODB) WEST_SPEF=$(VIEWS_OUT)/usbl_$$corner.spef WEST_OUT=$(VIEWS_OUT) CORNER=$$corner \
+	    WEST_TIMING=$(WEST_TIMING) $(VIEW_OPENROAD) scripts/west_edge.tcl > $(VIEWS_OUT)/west_edge_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep '^WEST' $(VIEWS_OUT)/west_edge_$$corner.log || { tail -20 $(VIEWS_OUT)/west_edge_$$corner.log; status=1; }; \
+	done; exit $$status
+
+# Decap capacitance and spread on the signed-off database, against the specification's target.
+DECAP_ODB ?= $(VIEWS_ODB)
+decap:
+	mkdir -p $(VIEWS_OUT)
+	DECAP_ODB=$(DECAP_ODB) DECAP_OUT=$(VIEWS_OUT) $(VIEW_OPENROAD) scripts/decap_check.tcl > $(VIEWS_OUT)/decap.log 2>&1; \
+	  status=$$?; grep '^DECAP' $(VIEWS_OUT)/decap.log || { tail -20 $(VIEWS_OUT)/decap.log; status=1; }; exit $$status
+
+# The built abstract's outline and pins against release 1.0's, which the chip's floorplan uses.
+lef-compare: $(VIEWS_OUT)/layout.tcl
+	$(PYTHON) scripts/lef_compare.py $(VIEWS_OUT)/usbl.lef

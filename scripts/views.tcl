@@ -144,6 +144,33 @@ foreach row [lsort -integer -index 0 [lsort -real -index 2 $rows]] {
 close $pin_file
 puts "PINS [llength $rows] written to $out/usbl_pins.csv"
 
+# SPARE CELLS
+# The spare gates and flops for a metal-only change, with their tie cells, by group (flow/spares.tcl):
+# each cell's lower-left corner and orientation in the macro's coordinates.
+set spares {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_r\d+c\d+)_(.*)$} [$inst getName] -> group role]} {
+    lassign [$inst getLocation] x y
+    lappend spares [list $group [$inst getName] [[$inst getMaster] getName] \
+      [expr {[string match tie_* $role] ? "tie" : "spare"}] $x $y [$inst getOrient]]
+  }
+}
+set spare_file [open $out/usbl_spares.csv w]
+puts $spare_file "group,instance,cell,role,x_um,y_um,orient"
+foreach row [lsort -index 1 [lsort -index 0 $spares]] {
+  lassign $row group name cell role x y orient
+  puts $spare_file [format "%s,%s,%s,%s,%.3f,%.3f,%s" $group $name $cell $role \
+    [expr {$x / double($micron)}] [expr {$y / double($micron)}] $orient]
+}
+close $spare_file
+set spare_groups [llength [lsort -unique [lmap row $spares {lindex $row 0}]]]
+set spare_count [llength [lsearch -all -index 3 $spares spare]]
+puts "SPARES $spare_count spare cells and [expr {[llength $spares] - $spare_count}] tie cells in $spare_groups groups\
+  written to $out/usbl_spares.csv"
+if {$spare_count == 0} {
+  error "no spare cells in the database"
+}
+
 # SCAN CHAINS
 # Each chain is traced back from its scan_out port through buffers and delay cells, from every flop's
 # SCD pin to the Q pin that drives it, until the scan_in port.

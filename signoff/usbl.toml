@@ -22,6 +22,10 @@ built = "build/views/usbl_*.lib"
 committed = "views/usbl_pins.csv"
 built = "build/views/usbl_pins.csv"
 
+[[rebuilt]]
+committed = "views/usbl_spares.csv"
+built = "build/views/usbl_spares.csv"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
