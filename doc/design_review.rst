@@ -1,7 +1,7 @@
 Ashore-USBL design review
 =========================
 
-The plan was reviewed twice. Reviewers who had no part in
+The plan was reviewed twice, and its release 1.1 part once more. Reviewers who had no part in
 it worked concrete cases through the plan and reported only faults they could
 show. Each fault below is given with its failing case, its severity, the fix
 now in "Ashore-USBL specification" and "Ashore-USBL interface" (or the reason
@@ -215,6 +215,75 @@ Second review of the plan
      - Four response entries per instance. A read that finds four waiting is
        discarded and counted in ERRORS bits 31 to 24.
      - ``test=insert``
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for release 1.1 (decap in the rows, spare cells and short west
+input paths, on the frozen RTL, outline and pins) was read against the
+requirements and the release 1.0 records and scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - RR-1
+     - The kit's decap cells are CORE SPACER in its LEF, so the tools treat
+       them as fill. The post-route ECO started with ``remove_fillers`` and
+       refilled with plain fill after its own routing, and its database is
+       the one that sign-off and the views read: 0 pF in the signed layout,
+       or decap placed after routing, where M1.b breaks.
+     - high
+     - The ECO removes only plain fill, takes decap off only the sites that
+       its new, moved or resized cells need, and refills with plain fill.
+       The decap figure is read from the signed-off database.
+     - ``make decap`` on the ECO's database (own check of ``make signoff``)
+   * - RR-2
+     - After routing, antenna repair added 47 diodes and then 2 (run B), and
+       each ECO adds slew buffers, SRAM-pin delay cells and repair cells.
+       With every free site taken by decap these cells fail placement or
+       land far from their nets.
+     - high
+     - Decap is placed up to a capacitance target (720 pF, checked at
+       650 pF), the same share in every free stretch of a row, with free
+       sites at both ends and between the cells.
+     - ``make decap`` (capacitance and a decap cell in every 200 um tile),
+       the ECO's log (decap removed under new cells), sign-off placement
+   * - RR-3
+     - About 43 spare flops with a tied clock pin are unclocked registers at
+       sign-off, and a metal-only change could not clock them either, since
+       clock leaves already carry 8 sinks.
+     - high
+     - Spare flops are created after global placement as ordinary sinks of
+       the clock tree, with D tied low and reset inactive, and are not
+       dont_touch. Spare gates have tied inputs and are dont_touch.
+     - sign-off timing (no unclocked register), ``make clock-tree``,
+       ``make scan-flush`` (spare flops counted off the chains)
+   * - RR-4
+     - The long wires gave about 0.9 ns of the west inputs' hold at the fast
+       corner. An earlier clock on the 195 west registers to give back even
+       0.3 ns there costs about 0.5 ns at the slow corner, past the skew
+       target and the rule that port registers stay near the mean arrival.
+     - medium
+     - No clock change: two delay cells beside each west pin from placement
+       on, and a third next to the register where the built tree leaves
+       less than the hold margin.
+     - ``make west-edge`` (path under 150 um, boundary slew under 0.3 ns),
+       ``make pair``, sign-off timing
+   * - RR-5
+     - About 470 spare cells serve no function, and the requirements ask
+       that every cell serve the function.
+     - low
+     - The specification states the spares as a layout feature for
+       metal-only changes, with their count and purpose, and gives the cell
+       figures with and without them. They are not in the RTL.
+     - "Ashore-USBL specification", Layout features;
+       ``views/usbl_spares.csv``
 
 Found during implementation
 ---------------------------

@@ -122,11 +122,48 @@ the block:
 
 - metal density fill on every layer (the block's DRC leaves the density rules
   out)
-- decoupling capacitance; the rows hold plain fill cells only, because the
-  kit's decap cells break M1.b next to some cells
+- decoupling capacitance beyond the block's own: the rows hold the kit's
+  decap cells up to three times the capacitance that the block's standard
+  cells switch per cycle ("Ashore-USBL specification", Layout features), and
+  the chip's share for its own supply network is not analyzed here
 - dynamic IR drop and electromigration
 - the TopMetal2 straps; the static IR figure assumes straps every 100 um that
   feed our TopMetal1 straps at each crossing
+
+Spare cells
+-----------
+
+The block carries spare gates and flops for a metal-only change after the
+chip's base layers are fixed ("Ashore-USBL specification", Layout features):
+50 groups on a grid of about 200 um, each with two inverters, two NAND2,
+two NOR2, a 2:1 mux, an AOI21, an sg13g2_buf_8, a reset flop
+(sg13g2_dfrbpq_1) and four tie cells. ``views/usbl_spares.csv`` lists every
+spare and tie cell with its group, cell, lower-left corner and orientation
+in the macro's coordinates.
+
+A metal-only change uses them as follows:
+
+1. Pick the spares of the group nearest the logic to change. The groups are
+   about 200 um apart, so a new gate is at most about 140 um from some group.
+2. In the routed database, disconnect the spare's inputs from its group's
+   tie net and connect them to the nets of the change; connect its output to
+   the new loads. The tie cells and the other spares stay as they are.
+3. A spare flop is already a sink of the clock tree, so it needs no clock
+   change: its CLK pin stays on its leaf net. Reconnect its D, and its
+   RESET_B from the tie-high net to the internal reset (``rst_int_n`` of
+   ``u_reset``, which drives the other flops' RESET_B pins) if the new state
+   must be cleared by reset.
+   The spare flops are not in the scan chains and have no scan pins, so a
+   flop that a change uses is not scanned.
+4. Route only the changed nets, on Metal1 to Metal5 and their vias, with
+   every other wire held; extract, time at the three corners, and run DRC,
+   LVS and the hand-off views again. The cells, the diffusion and the poly
+   are unchanged, so the chip's base-layer masks are too.
+
+The spare gates are dont_touch in the database so that no repair step
+removes them; the spare flops are not, because the clock tree builder must
+reach them. The spares count in the placed cell figures and not in the
+synthesized ones.
 
 Corners
 -------

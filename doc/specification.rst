@@ -566,6 +566,117 @@ Static drop is analyzed with the supply fed only where the chip's TopMetal2
 straps cross our TopMetal1 straps, at the pitch given in "Ashore-USBL
 integration notes", Power, with the activity of the sustained workload.
 
+Layout features
+---------------
+
+Three features of the layout serve production rather than the function: decap
+in the rows, spare cells for a metal-only change, and the delay cells at the
+edge pins. None of them is in the RTL.
+
+Decap
+~~~~~
+
+The rows hold the kit's decap cells up to at least three times the
+capacitance that the standard cells switch per cycle, P / (V² f), with P the
+workload power at the typical corner without the SRAMs, which hold their own.
+Release 1.0's sign-off gave 60.09 mW on the workload, 22.83 mW of it in the
+SRAMs, so P = 37.26 mW and P / (V² f) = 37.26 mW / ((1.2 V)² x 120 MHz) =
+215.6 pF. The target is therefore 647 pF, checked at 650 pF.
+
+The capacitance of a decap cell is its gate area times the kit's oxide
+capacitance. Each cell is an NMOS with its gate on VDD and a PMOS with its
+gate on VSS, both 1 um long (the kit's cell netlists), so both channels are
+inverted at 1.2 V. The kit's transistor models give an electrical oxide
+thickness of 2.2404 nm for the NMOS and 1.9704 nm for the PMOS with a
+relative permittivity of 3.9, so the oxide capacitance is 3.9 x 8.854 aF/um /
+2.2404 nm = 15.41 fF/um² for the NMOS and 17.52 fF/um² for the PMOS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - NMOS gate
+     - PMOS gate
+     - Capacitance
+     - Width
+   * - sg13g2_decap_8
+     - 0.84 um² (12.95 fF)
+     - 2.00 um² (35.05 fF)
+     - 48.0 fF
+     - 7 sites, 3.36 um
+   * - sg13g2_decap_4
+     - 0.42 um² (6.47 fF)
+     - 1.00 um² (17.52 fF)
+     - 24.0 fF
+     - 4 sites, 1.92 um
+
+The figures leave out the gate overlap and fringe capacitance, which add to
+them, and the channel resistance in series, which makes the cells less
+effective above a few hundred MHz.
+
+The decap goes in before detailed routing, which keeps the kit's M1.b rule
+clean around it, to 720 pF, not into every free site. Each free stretch of
+a row takes the same share per site, placed in its middle, with free sites
+at both ends and between the cells, so that antenna repair and the
+post-route ECO find free sites beside every net. The kit marks its decap
+cells as fill, so the post-route ECO removes only plain fill, takes decap off
+only the sites that its new cells need, and refills with plain fill. The
+decap check reads the signed-off database and fails when the capacitance is
+under 650 pF or when a tile of a 200 um grid with rows holds none.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells for a metal-only change after the chip's base
+layers are fixed: about 1% of its cells, in 50 groups on a grid of 200 um
+over the rows, 100 um in from the core edges. A grid point on an SRAM or its
+15 um halo moves off it along x or y by up to 100 um, or is left out (four
+points are). Each group holds ten spares and four tie cells:
+
+- sg13g2_inv_1 and sg13g2_inv_4, two sg13g2_nand2_1, two sg13g2_nor2_1,
+  sg13g2_mux2_1, sg13g2_a21oi_1 and sg13g2_buf_8;
+- one reset flop, sg13g2_dfrbpq_1;
+- three sg13g2_tielo and one sg13g2_tiehi, which tie every spare input, at
+  most 8 to a tie cell.
+
+The spare gates have their inputs tied low and are dont_touch. The spare
+flops have D tied low and RESET_B tied high (inactive), and their clock pins
+are ordinary sinks of the clock tree: they are created after global
+placement, before the tree is built, and are not dont_touch, since a flop
+with a tied clock would be unclocked at sign-off and could not be clocked
+later without a base-layer change. The spare flops are not in the scan
+chains; the scan flush check counts them as kept off the chains, and fails
+when one is on a chain or when any other flop is off them.
+
+The spares serve no function until a change uses them, and are not in the
+RTL or the synthesized netlist: the cell figures of the synthesized netlist
+are without them, and the placed figures are given with and without them.
+``make views`` writes their list with cell, group and location to
+``views/usbl_spares.csv``. How a metal-only change uses them is in
+"Ashore-USBL integration notes", Spare cells.
+
+Edge delay cells
+~~~~~~~~~~~~~~~~
+
+The neighbours' boundary registers launch and capture up to 0.2 ns away from
+the mean clock arrival (Port timing), so the edge paths need hold delay. It
+comes only from delay cells (sg13g2_dlygate4sd3_1) beside the pins, never
+from long wires or an earlier clock on the capture registers, because port
+registers stay near the mean clock arrival and the skew target would be
+spent:
+
+- Each west input: port buffer, two delay cells, register, placed in a row as
+  one group on the free sites nearest the pin. The clock-tree stage adds a
+  third delay cell, next to the register, where the built tree leaves less
+  than the 0.1 ns hold margin at either corner.
+- Each east output: register, one delay cell, port buffer, placed the same
+  way at the east edge, with a second delay cell where the margin needs it.
+
+These cells and the nets between pin and register are dont_touch from the
+clock-tree stage on, so that later repair leaves them where they are. The
+west pin-to-register path must stay under 150 um and every boundary net's
+slew under 0.3 ns at the slow corner (``make west-edge``).
+
 Port timing
 -----------
 

@@ -40,6 +40,21 @@ proc add_delay { iterm name net_name } {
   $inst setPlacementStatus PLACED
   return $inst
 }
+proc db_net { name } {
+  # The database net of a port or cell pin, by its name.
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if { $bterm ne "NULL" } {
+    return [$bterm getNet]
+  }
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
+  if { $slash < 0 || $inst eq "NULL" } {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+  return [expr { $iterm eq "NULL" ? "NULL" : [$iterm getNet] }]
+}
 foreach port [get_ports {smp_in_* chain_in_* smp_out_* chain_out_*}] {
   set west [string match *_in_* [get_full_name $port]]
   set path [lindex [find_timing_paths {*}[expr { $west ? "-from" : "-to" }] $port -path_delay min] 0]
@@ -66,13 +81,9 @@ foreach port [get_ports {smp_in_* chain_in_* smp_out_* chain_out_*}] {
   # The nets held from the general repair are the path's nets of one driver and one load, which the
   # register's output net, with its other loads, and the clock nets are not.
   foreach point [get_property $path points] {
-    set net [get_nets -quiet -of_objects [get_property $point pin]]
-    if { $net eq "" } {
-      continue
-    }
-    set db_net [sta::sta_to_db_net $net]
-    if { [$db_net getSigType] ne "CLOCK" && [llength [$db_net getITerms]] + [llength [$db_net getBTerms]] == 2 } {
-      dict set edge_nets [get_full_name $net] $net
+    set net [db_net [get_full_name [get_property $point pin]]]
+    if { $net ne "NULL" && [$net getSigType] ne "CLOCK" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2 } {
+      dict set edge_nets [$net getName] $net
     }
   }
 }
@@ -83,7 +94,10 @@ global_connect
 foreach inst $added {
   $inst setDoNotTouch 1
 }
-set_dont_touch [dict values $edge_nets]
+foreach net [dict values $edge_nets] {
+  $net setDoNotTouch 1
+}
+utl::info FLW 824 "Edge nets held from the general repair: [dict size $edge_nets]."
 
 # HOLD
 # The SRAM inputs need about 1 ns of hold at the slow corner and more at the fast one, so most of the hold
