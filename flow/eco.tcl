@@ -219,7 +219,7 @@ foreach object $held {
 # repair_design judges a net's slew at its driver, so the far pin of a long net can still arrive too slowly.
 # In run E the BIST write data reached A_BIST_DIN[8] of H0 over 560 um from an sg13g2_buf_4, with a slew of
 # 0.69 ns against 0.60 ns at the slow corner. Every input pin over the slew limit on extracted wires gets a
-# buffer next to it.
+# buffer next to it. The edge nets, which the clock-tree stage holds (dont_touch), are short and left out.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set text [sta::redirect_string_end]
@@ -235,7 +235,7 @@ foreach line [split $text "\n"] {
   }
   set iterm [sta::sta_to_db_pin $pin]
   if { $iterm eq "NULL" || ![$iterm isInputSignal] || [[$iterm getNet] getSigType] eq "CLOCK"
-       || [string match slew_net* [[$iterm getNet] getName]] } {
+       || [string match slew_net* [[$iterm getNet] getName]] || [[$iterm getNet] isDoNotTouch] } {
     continue
   }
   lassign [$iterm getAvgXY] found x y
