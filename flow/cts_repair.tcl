@@ -105,7 +105,8 @@ utl::info FLW 824 "Edge nets held from the general repair: [dict size $edge_nets
 repair_timing_helper -hold
 
 # LEGALIZE
-# The edge cells are firm again, so that the new cells are legalized around them and do not push them away.
+# The edge cells are firm since placement (place_repair.tcl), so that the new cells are legalized around
+# them and do not push them away. Any that are not are held here too.
 set firm {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]

@@ -86,8 +86,11 @@ dict for { y row_segments } $segments {
 # Each stretch is owed a share of the target in proportion to its sites, carried along the row until a cell
 # fits. A stretch keeps at least one free site at each end and between its decap cells, so short stretches
 # take less than their share, and the share per site is raised until the target is reached.
+# The flow sources this file inside a procedure, so allocate reaches its caller's variables.
 proc allocate { per_site commit } {
-  global stretches big small big_cap small_cap big_sites small_sites site_width block count_big count_small
+  foreach name { stretches big small big_cap small_cap big_sites small_sites site_width block count_big count_small } {
+    upvar 1 $name $name
+  }
   set owed 0.0
   set placed 0.0
   set previous_y ""

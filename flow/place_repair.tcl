@@ -135,3 +135,19 @@ detailed_placement
 check_placement
 global_connect
 estimate_parasitics -placement
+
+# EDGE CELLS HELD
+# The port buffers, the edge delay cells and the edge registers are firm from here on, so that the
+# clock-tree stage's legalization of its buffers does not push them from their pins (it moved a west
+# port buffer 26 um in a trial of the release 1.1 flow). The post-route ECO releases them.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED"
+       && ([string match input* $name] || [string match output* $name] || [string match *_delay_* $name]
+           || [string match {u_edge.smp_*} $name] || [string match {u_edge.chain_*} $name]) } {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+utl::info FLW 943 "Edge cells held firm through the clock tree and global routing: $held."
