@@ -25,6 +25,12 @@ step() {
 # MODEL
 step model /usr/bin/python3 model/make_cases.py --check
 
+# LEF COMPARISON
+# The check that holds the built LEF to release 1.0's (make lef-compare) passes on the committed LEF against
+# itself and fails on it with one pin moved. It reads no git history here.
+step lef-same /usr/bin/python3 scripts/lef_compare.py views/usbl.lef --reference views/usbl.lef
+step lef-moved-pin bash -c '! /usr/bin/python3 scripts/lef_compare.py views/usbl.lef --reference views/usbl.lef --moved-pin'
+
 # FUNCTION
 step function make function
 

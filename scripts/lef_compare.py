@@ -88,11 +88,25 @@ def compare(reference, built):
     return differences
 
 
+def move_first_pin(text):
+    """The LEF text with the first RECT of the first PIN moved up by 0.42 um."""
+    start = text.index("  PIN ")
+    match = re.compile(r"^(\s*RECT\s+)([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", re.M).search(text, start)
+    if match is None:
+        raise ValueError("no pin shape to move")
+    x0, y0, x1, y1 = (float(match.group(i)) for i in range(2, 6))
+    moved = f"{match.group(1)}{x0:.3f} {y0 + 0.42:.3f} {x1:.3f} {y1 + 0.42:.3f}"
+    return text[:match.start()] + moved + text[match.end():]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("built", nargs="?", default="build/views/usbl.lef", help="the built LEF")
     parser.add_argument("--commit", default=RELEASE_1_0, help="release commit whose views/usbl.lef is the reference")
     parser.add_argument("--reference", help="a reference LEF file, in place of the commit's")
+    parser.add_argument("--moved-pin", action="store_true",
+                        help="move the first pin shape of the built LEF by one row (0.42 um) before the comparison, "
+                             "to see the check fail")
     args = parser.parse_args()
     try:
         if args.reference:
@@ -103,6 +117,8 @@ def main():
             reference_text = subprocess.run(["git", "-C", str(ROOT), "show", source], check=True,
                                             capture_output=True, text=True).stdout
         built_text = Path(args.built).read_text()
+        if args.moved_pin:
+            built_text = move_first_pin(built_text)
         reference = parse(reference_text, source)
         built = parse(built_text, args.built)
     except (OSError, ValueError, subprocess.CalledProcessError) as error:
