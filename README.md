@@ -81,6 +81,17 @@ With `--release` the command's DRC runs the kit's main deck only, for a
 block of over 10,000 cells. `signoff run signoff/usbl.toml --only drc` then
 ran both decks (862 rules) on the release run's build and passed.
 
+Release 1.0 stays buildable from its own commit, which holds its flow,
+constraints, views and record. From an empty build folder:
+
+    git clone <this repository> usbl-1.0 && cd usbl-1.0
+    git checkout 6b5fb0b
+    mkdir -p build        # or a link to an empty folder
+    make signoff RELEASE=1
+
+This rebuilds release 1.0's layout and views and compares them with that
+commit's `views/` and `runs/signoff.csv` (about two hours at 8 threads).
+
 Earlier runs: run F in `runs/clean_run_F.rst`, run E (which failed on one
 SRAM input over its slew limit, now buffered by the post-route ECO) in
 `runs/clean_run_E.rst`, run D in `runs/third_pass.rst`.
