@@ -31,12 +31,17 @@ UNITS = [
     ("edge", "EDGE REGISTERS, PORT BUFFERS", "EDGE, PORT BUF", 0x101010),
     ("tree", "CLOCK TREE", "CLOCK TREE", 0x6e6e6e),
     ("other", "OTHER, UNASSIGNED", "OTHER", 0xa8a8a8),
+    ("spare", "SPARE CELLS", "SPARES", 0x00c800),
+    ("decap", "DECAP", "DECAP", 0x8fd3c8),
     ("fill", "FILL", "FILL", 0xe4e4e4),
 ]
-DRAW_ORDER = ["fill", "other", "tree"] + [unit[0] for unit in UNITS if unit[0] not in ("fill", "other", "tree", "edge")] + ["edge"]
-VOTING = {unit[0] for unit in UNITS} - {"edge", "tree", "other", "fill"}
+LAST = ("edge", "spare")
+DRAW_ORDER = ["fill", "decap", "other", "tree"] + [unit[0] for unit in UNITS if unit[0] not in ("fill", "decap", "other", "tree") + LAST] + list(LAST)
+VOTING = {unit[0] for unit in UNITS} - {"edge", "tree", "other", "fill", "decap", "spare"}
 
 NAME_RULES = [
+    (re.compile(r"^spare_r\d+c\d+_"), "spare"),
+    (re.compile(r"^(west|east)_delay_\d+_[a-z]$"), "edge"),
     (re.compile(r"^clk_trunk_\d+$"), "trunk"),
     (re.compile(r"^(clkbuf|clkload|delaybuf|clk_gate_buffer|clk_split)"), "tree"),
     (re.compile(r"^g_slice\[(\d+)\]\."), "slice"),
@@ -58,7 +63,7 @@ VOTE_FANOUT = 24  # nets with more pins are buffer trees or scan controls and ca
 
 def unit_of(name, master):
     if master.get("class") == "CORE SPACER":
-        return "fill"
+        return "decap" if master.get("name", "").startswith("sg13g2_decap") else "fill"
     for pattern, unit in NAME_RULES:
         match = pattern.match(name)
         if match:
@@ -77,7 +82,7 @@ def read_lef(path, macros):
             continue
         key = tokens[0]
         if key == "MACRO":
-            macro = {"size": (0.0, 0.0), "class": "", "pins": set(), "pin_y": []}
+            macro = {"size": (0.0, 0.0), "class": "", "pins": set(), "pin_y": [], "name": tokens[1]}
             macros[tokens[1]] = macro
             name = tokens[1]
         elif macro is None:
@@ -271,6 +276,17 @@ for cell in pending:
     unit[cell] = "other"
 
 counts = collections.Counter(unit[name] for name in components if name in unit)
+
+# Spare groups, at the mean of their cells' centers
+group_points = collections.defaultdict(list)
+for name, cell in components.items():
+    match = re.match(r"^(spare_r\d+c\d+)_", name)
+    if match:
+        width, height = macros[cell["master"]]["size"]
+        group_points[match.group(1)].append((cell["x"] + width * dbu / 2, cell["y"] + height * dbu / 2))
+spare_groups = {group: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                for group, points in group_points.items()}
+print(f"spare groups: {len(spare_groups)}")
 print("cells by unit: " + ", ".join(f"{key} {counts[key]}" for key, *_ in UNITS) + f", trunk {counts['trunk']}")
 
 # SRAMS
@@ -438,6 +454,16 @@ def render(path, height_px, compact):
     cells_painter.end()
     painter.drawImage(pya.QPointF(px(die_x0), py(die_y1)),
                       cells_image.scaled(round(die_w * scale), round(die_h * scale), pya.Qt.IgnoreAspectRatio, pya.Qt.SmoothTransformation))
+
+    # Spare groups: a ring around each group's cells
+    painter.setRenderHint(pya.QPainter.Antialiasing, True)
+    ring = max(4.0, 14 * k)
+    for x, y in spare_groups.values():
+        pen = pya.QPen(color(0x007000))
+        pen.setWidthF(max(1.5, 3 * k))
+        painter.setPen(pen)
+        painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
+        painter.drawEllipse(pya.QPointF(px(x), py(y)), ring, ring)
 
     # SRAMs, their halos and pin sides
     painter.setRenderHint(pya.QPainter.Antialiasing, True)
@@ -623,6 +649,7 @@ def render(path, height_px, compact):
     y += row * 0.5
 
     extras = [("sram", "SRAM, PIN SIDE" if compact else "SRAM AND PIN SIDE"),
+              ("group", "SPARE GROUP" if compact else f"SPARE GROUP, {len(spare_groups)}"),
               ("halo", "SRAM HALO"),
               ("input", "INPUT PIN"), ("output", "OUTPUT PIN")]
     if trunk_cells:
@@ -637,6 +664,12 @@ def render(path, height_px, compact):
             painter.setPen(pen)
             painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
             painter.drawRect(box)
+        elif key == "group":
+            pen = pya.QPen(color(0x007000))
+            pen.setWidthF(max(1.5, 3 * k))
+            painter.setPen(pen)
+            painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
+            painter.drawEllipse(pya.QPointF(x + swatch / 2, y + swatch / 2), swatch / 2, swatch / 2)
         elif key == "halo":
             pen = pya.QPen(color(0x505050))
             pen.setWidthF(max(1.0, 1.5 * k))
