@@ -1,14 +1,14 @@
 name,figure,value
 usbl,bench_sweep_cycles,3588
-usbl,cell_area_um2,831730
+usbl,cell_area_um2,833136
 usbl,core_area_um2,2.26293e+06
 usbl,die_area_um2,2.32811e+06
 usbl,excepted_endpoints,0
 usbl,exceptions,1
-usbl,hold_slack_ns,0.056584
+usbl,hold_slack_ns,0.050201
 usbl,period_ns,8.333
-usbl,power_mw,60.0878
-usbl,setup_slack_ns,0.277367
+usbl,power_mw,60.452
+usbl,setup_slack_ns,0.287442
 usbl,synth_cells,40503
 usbl,timed_endpoints,35550
-usbl,wire_length_um,2.87722e+06
+usbl,wire_length_um,2.68715e+06
