@@ -107,3 +107,140 @@ routing and judged there before the clean run:
   path unchanged (109.7 um at worst). ``flow/decap.tcl`` on this database
   placed 11,418 sg13g2_decap_8 and 7,265 sg13g2_decap_4, 722.4 pF, in
   26,708 free stretches of 400,675 sites.
+
+Clean run G
+-----------
+
+Run G is one ``make signoff`` from a fresh clone of commit bd4036c beside
+the work tree, ``build/`` linked to an empty folder, 8 threads, started on
+2026-12-21 at 23:17. It built the same layout as the trial up to global
+routing (the same decap count on the same free sites). Detailed routing
+took 1,943 s (1,307 s in release 1.0's release run) and two antenna rounds;
+the post-route ECO read::
+
+  [INFO FLW-0967] 2 SRAM inputs under the hold margin of 0.05 ns got a delay cell at the pin.
+  [INFO FLW-0952] After repair_timing, slow: setup WNS 0.288 TNS 0.00, hold WNS 0.192 TNS 0.000 ns
+  [INFO FLW-0952] After repair_timing, fast: setup WNS 3.111 TNS 0.00, hold WNS 0.054 TNS 0.000 ns
+  [INFO FLW-0842] Removed 0 decap cells under new, moved or resized cells; 722.4 pF stays.
+  [INFO FLW-0843] Decap after the ECO: 722.4 pF.
+
+The command ran without ``--release`` and ended ``SIGNOFF FAIL usbl (not
+signed off): 30 passed; failed: rebuilt; not applicable: frozen, levels,
+faults``. ``rebuilt`` failed as it had to: the committed views were still
+release 1.0's, and ``views/usbl_spares.csv`` did not exist yet. DRC ran both
+of the kit's decks on the signed-off GDS and passed (3,382 s), and LVS
+passed.
+
+``record`` passed in that run only because the figures had been renewed in
+the same clone before the command reached it: once run G's views were
+built, ``signoff run signoff/usbl.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions`` ran on the
+same build with its own output folder (821 s) and wrote
+``runs/signoff.csv``. Against release 1.0's figures, the wire length
+(2.687 m against 2.877 m) is outside the 2% band, so ``record`` would have
+failed on the old file. The renewed ``runs/signoff.csv`` and run G's views
+are committed (536d1f2), and the release run compares with them.
+
+All nine own checks passed: scan flush (8 chains of 799, the 50 spare
+flops off the chains), reset, clock tree, abutment (195 pins), pair, seam,
+west edge, decap and the LEF comparison. The run ended at 02:31 on
+2026-12-22 (11,664 s; from 01:09 the recording run and from 01:23 the
+release run shared the machine with it).
+
+Before and after
+----------------
+
+Release 1.0's figures are its release run's ("Release 1.0"). Release 1.1's
+are run G's: sign-off groups from its command and the recording run on its
+build, the rest from its own checks. Setup is the slow corner and hold the
+fast corner, in mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 (run G)
+     - From
+   * - setup WNS (ns)
+     - +0.277
+     - +0.287 (typical +2.620, fast +3.106)
+     - sign-off
+   * - hold WNS (ns)
+     - +0.057
+     - +0.050 (typical +0.113, slow +0.192), equal in shift
+     - sign-off
+   * - synthesized cells
+     - 40,503
+     - 40,503
+     - sign-off
+   * - placed cells, with spares / without
+     - 47,079
+     - 47,193 / 46,493 (500 spares and 200 tie cells)
+     - sign-off, ``views/usbl_spares.csv``
+   * - cell area without SRAMs (um2), with spares / without
+     - 831,730
+     - 833,136 / 824,427 (spares 7,258, tie cells 1,452)
+     - sign-off, ``views/usbl_spares.csv``
+   * - wire (m), vias
+     - 2.877, 306,370
+     - 2.687, 296,058
+     - sign-off
+   * - power on the workload, typical (mW)
+     - 60.09 (SRAMs 22.83)
+     - 60.45 (SRAMs 22.83)
+     - sign-off
+   * - leakage, typical (uW)
+     - 13.0
+     - 24.8, of which decap 11.9
+     - sign-off, ``make decap``
+   * - static IR drop, VDD / VSS
+     - 0.085% / 0.094%
+     - 0.113% (1.36 mV) / 0.092% (1.10 mV)
+     - sign-off
+   * - decap
+     - none
+     - 722.4 pF: 11,418 sg13g2_decap_8 and 7,265 sg13g2_decap_4, in all 51
+       tiles of 200 um with rows (22 to 715 pF per mm2 of rows)
+     - ``make decap``
+   * - clock insertion, slow (ns)
+     - 2.263
+     - 2.288 (6,451 sinks, 50 of them spare flops)
+     - ``make clock-tree``
+   * - skew slow, typical, fast (ns)
+     - 0.306, 0.226, 0.187
+     - 0.250, 0.171, 0.136
+     - ``make clock-tree``
+   * - west pin-to-register path, average / worst (um)
+     - 460.4 / 971.0
+     - 86.7 / 109.7 (east: 91.8 / 125.3)
+     - ``make west-edge``
+   * - boundary slew, slow, worst (ns)
+     - 1.103 (114 chains at 0.3 ns or more)
+     - 0.208 (none at 0.3 ns or more)
+     - ``make west-edge``
+   * - model against flat, worst (ns)
+     - 0.109
+     - 0.124 (hold, slow)
+     - ``make pair``
+   * - flat slack with 0.2 ns neighbour skew, setup / hold (ns)
+     - 1.369 / 0.689
+     - 4.562 (slow) / 0.590 (fast)
+     - ``make pair``
+   * - DRC, LVS
+     - clean (862 rules in a separate run), clean
+     - clean (862 rules in the command), clean
+     - sign-off
+   * - scan
+     - 8 chains of 799, flushed
+     - 8 chains of 799, flushed; 50 spare flops off the chains
+     - ``make scan-flush``
+   * - seam, 60 um clip, main and extra decks
+     - 0 markers
+     - 0 markers (9,693 at the clip's cut lines, 112 inside SRAM outlines)
+     - ``make seam``
+   * - run time of ``make signoff`` (s)
+     - 7,201 (release run, alone on the machine)
+     - 11,664 (run G, sharing the machine from 01:09); detailed routing
+       1,943 against 1,307
+     - run logs

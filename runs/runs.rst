@@ -17,7 +17,10 @@ from a clean checkout, commit 2f9390d, run on 2026-12-21 with 8 threads
 Run F repeats it from commit b876db5, with the same layout up to the ECO
 ("Clean run F"). The release run of release 1.0 is a ``make signoff
 RELEASE=1`` from a clean clone of commit 6b5fb0b, with run F's layout
-("Release 1.0").
+("Release 1.0"). Release 1.1 adds decap, spare cells and the edge delay
+cells on the flow of commit bd4036c: "trial G" is that flow in the work tree
+to global routing (6 threads), with the flow's own figures; run G is a ``make
+signoff`` from a clean clone of bd4036c with 8 threads ("Release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +224,39 @@ RELEASE=1`` from a clean clone of commit 6b5fb0b, with run F's layout
      - 0, LVS clean
      - 47,079
      - SIGNOFF PASS, record and rebuilt passing; layout and views equal to run F's; own checks all pass
+   * - place trial G
+     - placement
+     -
+     -
+     -
+     -
+     -
+     - 44,412, 748,705
+     - 500 spares and 200 tie cells in 50 groups; 390 west and 195 east delay cells at the pins; west path 109.7 um at worst
+   * - cts trial G
+     - clock tree
+     - +0.19
+     - 0.00
+     - +0.10
+     -
+     -
+     - 46,773, 828,348
+     - no edge path needed another delay cell; 635 general hold cells; latest sink 2.274 ns estimated
+   * - grt trial G
+     - global route
+     - +0.03
+     - 0.00
+     - +0.10
+     - 0
+     -
+     - 47,154, 832,906
+     - antennas clean in four rounds; decap on this database 722.4 pF
+   * - clean G
+     - make signoff from a clean clone of bd4036c, post-route ECO, GDS, full sign-off
+     - +0.287
+     - 0.00
+     - +0.050
+     - 0
+     - 0, LVS clean
+     - 47,193
+     - SIGNOFF FAIL on rebuilt only (views not yet renewed); decap 722.4 pF, 500 spares, west path 109.7 um at worst; own checks 9 of 9
