@@ -83,15 +83,20 @@ carries the figures of the block's side:
 - every pin: ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` per
   layer, the block's own wiring of the port net
 
-Inside the block every abutted net reaches exactly one cell. In run E (and
-runs F and release 1.0, whose layout is the same at the boundary) each
-west input drives one hold delay cell (``sg13g2_dlygate4sd3_1``) at most
-196 um from its pin, the input nets carry 123 antenna diodes of the
-block, and each east output is driven by one ``sg13g2_buf_1`` at most 146 um
-from its pin. A joined net therefore has one driver and one gate. The pins
-are on Metal3, so the driver's diffusion reaches the far half of the net
-once Metal3 is etched. The wiring of each half below the pin layer is
-covered by the block's own antenna check.
+Inside the block every abutted net reaches exactly one cell. In run G, the
+clean ``make signoff`` whose layout release 1.1 carries, each west input
+drives one port buffer (``sg13g2_buf_1``) at most 102 um from its pin
+(center to pin, Manhattan), the input nets carry no antenna diode of the
+block, and each east output is driven by one ``sg13g2_buf_1`` at most 92 um
+from its pin. Behind each west port buffer two delay cells and the input
+register sit in the same group, so the path from pin to register is at most
+110 um (87 um on average), and in front of each east port buffer one delay
+cell and the output register; every net between pin and register has a
+slew under 0.21 ns at the slow corner (``make west-edge``). A joined net
+therefore has one driver and one gate. The pins are on Metal3, so the
+driver's diffusion reaches the far half of the net once Metal3 is etched.
+The wiring of each half below the pin layer is covered by the block's own
+antenna check.
 
 The seam between two instances was checked with the kit's KLayout decks
 (main and extra rules, density rules left out): two instances abutted at the
@@ -292,28 +297,37 @@ Hand-off views
      - pin names, edges, layers and offsets
    * - scan chains
      - each chain's scan-in port, flops in shift order and scan-out port
+   * - spare cells
+     - group, instance, cell, role (spare or tie), lower-left corner and
+       orientation of every spare and tie cell
 
 ``make views`` builds all of them from the routed database of a clean
-``make signoff`` run. The LEF, the three Liberty models and the pin order of
-the release set are kept in ``views/``, and every ``make signoff`` compares
-its rebuilt views with them.
+``make signoff`` run. The LEF, the three Liberty models, the pin order and
+the list of spare cells of the release set are kept in ``views/``, and every
+``make signoff`` compares its rebuilt views with them. The LEF's outline and
+pins are those of release 1.0, so the chip's floorplan keeps its instances'
+places (``make lef-compare``).
 
 Measured on the routed layout
 -----------------------------
 
-The figures below are from run F, the clean ``make signoff`` of commit
-b876db5 that signed the block off. The views in ``views/`` are built from
-its final database. The release run of release 1.0 (commit 6b5fb0b) rebuilt
-the same layout and the same views, and gave the same figures:
+The figures below are from run G, the clean ``make signoff`` of commit
+bd4036c ("Release 1.1"). The views in ``views/`` are built from its final
+database:
 
-- clock insertion 2.26 ns at the slow corner with extracted parasitics and
-  the 5% late derate, skew 0.31 ns (slow), 0.23 ns (typical) and 0.19 ns
-  (fast)
-- static IR drop 0.085% on VDD and 0.094% on VSS, fed at the 100 um chip
+- clock insertion 2.29 ns at the slow corner with extracted parasitics and
+  the 5% late derate, skew 0.25 ns (slow), 0.17 ns (typical) and 0.14 ns
+  (fast), over 6,451 clock pins (the 50 spare flops among them)
+- static IR drop 0.113% on VDD and 0.092% on VSS, fed at the 100 um chip
   strap pitch
+- 722.4 pF of decap in the rows, in every 200 um tile that holds rows
 - the Liberty models agree with flat timing of two abutted instances within
-  0.11 ns at every corner, and paths across the abutment keep positive slack
-  (at least 1.37 ns setup and 0.69 ns hold) with 0.2 ns of neighbour skew
+  0.13 ns at every corner, and paths across the abutment keep positive slack
+  (at least 4.56 ns setup and 0.59 ns hold) with 0.2 ns of neighbour skew
   either way
 - the seam check counted no marker
 - 8 scan chains of 799 flops traced from the database
+
+Release 1.0 (commit 6b5fb0b) had no decap and no spares, and its west
+inputs' delay cells lay up to 971 um along the path from their pins; its
+figures are in its own commit's integration notes.

@@ -401,6 +401,11 @@ against the 53% start.
    * - utilization after placement
      - (729,822 + 548,702) um² / 2.263 mm² = 56.5%
      -
+   * - placed and routed, release 1.1 (run G)
+     - 47,193 cells and 833,136 um² with the spares; 46,493 cells and
+       824,427 um² without the 500 spare and 200 tie cells (8,709 um²);
+       decap and fill not counted
+     -
    * - slice region, H = 3
      - 42,000 um² of cells at 60% = 70,000 um², 417 x 168 um
      - 90,000 um² of cells at H = 4
@@ -652,7 +657,9 @@ The spares serve no function until a change uses them, and are not in the
 RTL or the synthesized netlist: the cell figures of the synthesized netlist
 are without them, and the placed figures are given with and without them.
 ``make views`` writes their list with cell, group and location to
-``views/usbl_spares.csv``. How a metal-only change uses them is in
+``views/usbl_spares.csv``. In run G the block holds 47,193 placed cells
+with the spares and 46,493 without the 500 spares and their 200 tie cells
+(Sizes); the synthesized netlist holds 40,503 cells, without them. How a metal-only change uses them is in
 "Ashore-USBL integration notes", Spare cells.
 
 Edge delay cells
