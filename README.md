@@ -126,10 +126,12 @@ Test command
 
     make ci
 
-It runs the model's self-checks, `signoff run signoff/usbl.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run
---early` on the placed database, and the floorplan and scan check
-(`scripts/check_floorplan.py`). It ends with a line `N passed, N failed`.
+It runs the model's self-checks, the LEF comparison on the committed LEF
+against itself (it must pass) and with one pin moved (it must fail),
+`signoff run signoff/usbl.toml --only lock,design,bench,coverage,mutants`,
+the flow through global placement, `signoff run --early` on the placed
+database, and the floorplan and scan check (`scripts/check_floorplan.py`).
+It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -142,9 +144,11 @@ Other targets:
 | `make eco` | the post-route ECO on extracted parasitics, and its GDS (`build/flow/results/ihp-sg13g2/usbl/eco`) |
 | `make scan-flush`, `make reset-xcheck` | scan shift through every chain, four-state reset simulation |
 | `make seam` | two instances abutted, the kit's DRC decks on the seam |
-| `make views` | LEF with antenna data, GDS, Liberty at three corners, netlists with and without supply pins, SPEF, resolved SDC, pin order and scan chain order in `build/views` |
+| `make views` | LEF with antenna data, GDS, Liberty at three corners, netlists with and without supply pins, SPEF, resolved SDC, pin order, scan chain order and the list of spare cells in `build/views` |
 | `make clock-tree`, `make abutment`, `make pair` | insertion and skew, abutment, two-instance model check |
-| `make west-edge` | pin-to-flop placement of the west inputs, and their hold at the fast corner without one delay cell (`WEST_TIMING=0 WEST_ODB=...` for the placement of any stage) |
+| `make west-edge` | the path from each west pin to its register and each east register to its pin, boundary slews at the slow and fast corners, and hold without one delay cell; fails on a west path of 150 um or more or a boundary slew of 0.3 ns or more at the slow corner (`WEST_TIMING=0 WEST_ODB=...` reads only the placement of any stage) |
+| `make decap` | decap count, capacitance and leakage on the signed-off database; fails under 650 pF or with a 200 um tile of rows without decap |
+| `make lef-compare` | the built LEF's outline and every pin against release 1.0's LEF from its commit |
 | `make signoff` | everything from a clean checkout to GDS, the sign-off command and the checks above; `RELEASE=1` runs the command with `--release` |
 
 `build/` is a work folder and is never committed.
