@@ -242,7 +242,8 @@ requirements and the release 1.0 records and scripts.
      - The ECO removes only plain fill, takes decap off only the sites that
        its new, moved or resized cells need, and refills with plain fill.
        The decap figure is read from the signed-off database.
-     - ``make decap`` on the ECO's database (own check of ``make signoff``)
+     - ``make decap`` on the ECO's database (own check of ``make signoff``);
+       run G: 722.4 pF after the ECO, which removed no decap
    * - RR-2
      - After routing, antenna repair added 47 diodes and then 2 (run B), and
        each ECO adds slew buffers, SRAM-pin delay cells and repair cells.
@@ -253,7 +254,9 @@ requirements and the release 1.0 records and scripts.
        650 pF), the same share in every free stretch of a row, with free
        sites at both ends and between the cells.
      - ``make decap`` (capacitance and a decap cell in every 200 um tile),
-       the ECO's log (decap removed under new cells), sign-off placement
+       the ECO's log (decap removed under new cells), sign-off placement;
+       run G: antenna repair and the ECO placed their cells, 51 of 51 tiles
+       hold decap
    * - RR-3
      - About 43 spare flops with a tied clock pin are unclocked registers at
        sign-off, and a metal-only change could not clock them either, since
@@ -263,7 +266,8 @@ requirements and the release 1.0 records and scripts.
        the clock tree, with D tied low and reset inactive, and are not
        dont_touch. Spare gates have tied inputs and are dont_touch.
      - sign-off timing (no unclocked register), ``make clock-tree``,
-       ``make scan-flush`` (spare flops counted off the chains)
+       ``make scan-flush`` (spare flops counted off the chains); run G:
+       6,451 clock pins, 50 spare flops off the chains
    * - RR-4
      - The long wires gave about 0.9 ns of the west inputs' hold at the fast
        corner. An earlier clock on the 195 west registers to give back even
@@ -274,7 +278,8 @@ requirements and the release 1.0 records and scripts.
        on, and a third next to the register where the built tree leaves
        less than the hold margin.
      - ``make west-edge`` (path under 150 um, boundary slew under 0.3 ns),
-       ``make pair``, sign-off timing
+       ``make pair``, sign-off timing; run G: 109.7 um, 0.208 ns, skew
+       0.25 ns
    * - RR-5
      - About 470 spare cells serve no function, and the requirements ask
        that every cell serve the function.
