@@ -244,3 +244,28 @@ fast corner, in mode ``func``.
      - 11,664 (run G, sharing the machine from 01:09); detailed routing
        1,943 against 1,307
      - run logs
+
+Release run
+-----------
+
+Release 1.1 is commit 536d1f2, which holds run G's views and recorded
+figures. Its release run is one ``make signoff RELEASE=1`` from a fresh
+clone of that commit beside the work tree, with ``build/`` linked to an empty
+folder and 8 threads, started on 2026-12-22 at 01:23 while run G's own
+sign-off was still running on the same machine. The group lines are in
+``runs/signoff_release_1_1.txt``.
+
+The command ran with ``--release`` and ended::
+
+  PASS  rebuilt      6 of 6 items passed, 1 s
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS usbl: 31 passed; not applicable: frozen, levels, faults
+
+``signoff/pending`` is empty. The flow gave the same databases as run G,
+with equal checksums at every stage (``5_3_fillcell e81c87e755c3``) except
+the global routing database (``8bcc526c`` against ``cb67b807``), as in
+release 1.0's release run; the detailed routing database after it was equal
+again (``79dfe3f3``). The post-route ECO printed the same lines as
+run G's, and the six views that ``make views`` built are byte for byte equal
+to the committed ones. The figures of the table above therefore hold for
+the release run, which ``record`` confirmed within its 2% band.
