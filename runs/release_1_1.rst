@@ -269,3 +269,15 @@ again (``79dfe3f3``). The post-route ECO printed the same lines as
 run G's, and the six views that ``make views`` built are byte for byte equal
 to the committed ones. The figures of the table above therefore hold for
 the release run, which ``record`` confirmed within its 2% band.
+
+All nine own checks passed::
+
+  make signoff: the command ended in 'SIGNOFF PASS usbl: 31 passed; not applicable: frozen, levels, faults'; own checks: 9 of 9 passed, 0 failed, 0 open
+
+with the same figures as run G: clock insertion 2.288 ns and skew 0.250,
+0.171 and 0.136 ns; 195 abutted pins; pair within 0.124 ns, flat slack with
+neighbour skew 4.562 ns setup and 0.590 ns hold; seam 0 markers; west path
+86.7 um on average and 109.7 um at worst, boundary slew 0.208 ns; decap
+722.4 pF in all 51 tiles; the LEF's outline and every pin equal to release
+1.0's. The run ended at 04:06 (9,745 s, the first 70 minutes beside run G's
+sign-off).

@@ -20,7 +20,9 @@ RELEASE=1`` from a clean clone of commit 6b5fb0b, with run F's layout
 ("Release 1.0"). Release 1.1 adds decap, spare cells and the edge delay
 cells on the flow of commit bd4036c: "trial G" is that flow in the work tree
 to global routing (6 threads), with the flow's own figures; run G is a ``make
-signoff`` from a clean clone of bd4036c with 8 threads ("Release 1.1").
+signoff`` from a clean clone of bd4036c with 8 threads, and the release run
+of release 1.1 a ``make signoff RELEASE=1`` from a clean clone of commit
+536d1f2, with run G's layout ("Release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +262,12 @@ signoff`` from a clean clone of bd4036c with 8 threads ("Release 1.1").
      - 0, LVS clean
      - 47,193
      - SIGNOFF FAIL on rebuilt only (views not yet renewed); decap 722.4 pF, 500 spares, west path 109.7 um at worst; own checks 9 of 9
+   * - release 1.1
+     - make signoff RELEASE=1 from a clean clone of 536d1f2, full sign-off with --release
+     - +0.287
+     - 0.00
+     - +0.050
+     - 0
+     - 0, LVS clean
+     - 47,193
+     - SIGNOFF PASS, record and rebuilt passing; layout and views equal to run G's; own checks 9 of 9

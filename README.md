@@ -10,34 +10,88 @@ each channel's phase and the unwrapped baseline differences on an in-band
 packet chain. The chip abuts four instances in a row, and the sample bus and
 the chain pass through each of them from west to east.
 
-<img src="runs/usbl_routed_small.png" width="420" alt="routed layout of release 1.0: SRAMs, units, clock trunk and pin bands">
+<img src="runs/usbl_routed_small.png" width="420" alt="routed layout of release 1.1: SRAMs, units, decap, spare groups, clock trunk and pin bands">
 
 The block is **signed off** at the specification's targets and released as
-**release 1.0**, commit 6b5fb0b. Its release run was one `make signoff
-RELEASE=1` from a clean clone of that commit (8 threads, 7,201 s). The
-command ran with `--release` and ended `SIGNOFF PASS usbl: 31 passed; not
-applicable: frozen, levels, faults`, with `record` and `rebuilt` passing,
-and all six own checks passed. `signoff/pending` is empty. The table gives
-the specification's targets against the release run's figures.
+**release 1.1**, commit 536d1f2. Release 1.1 is release 1.0's design (RTL,
+outline and pins unchanged) with decap in the rows, spare cells for a
+metal-only change, and the edge paths' hold delay cells beside their pins.
+Its release run was one `make signoff RELEASE=1` from a clean clone of that
+commit (8 threads, 9,745 s). The command ran with `--release` and ended
+`SIGNOFF PASS usbl: 31 passed; not applicable: frozen, levels, faults`, with `record` and `rebuilt` passing, and all nine own checks passed.
+`signoff/pending` is empty. The table gives the specification's targets
+against the release run's figures. Release 1.0 (commit 6b5fb0b) stays
+buildable from its own commit (below).
 
-| Target | Specification | Release 1.0 | From |
+| Target | Specification | Release 1.1 | From |
 |---|---|---|---|
-| Clock, setup in func | 120 MHz (8.333 ns) at the slow corner | met, WNS +0.277 ns | sign-off |
-| Hold, both modes | met at the slow and fast corners | met, WNS +0.057 ns at the fast corner | sign-off |
+| Clock, setup in func | 120 MHz (8.333 ns) at the slow corner | met, WNS +0.287 ns | sign-off |
+| Hold, both modes | met at the slow and fast corners | met, WNS +0.050 ns at the fast corner | sign-off |
 | Slew, capacitance, fanout | within the kit's limits | met | sign-off |
-| Cells | about 31,000 (ceiling 62,000) | 40,503 synthesized, 47,079 placed | sign-off |
+| Cells | about 31,000 (ceiling 62,000) | 40,503 synthesized; 47,193 placed with the spares, 46,493 without | sign-off |
 | Sweep between samples | 3,584 to 3,750 cycles | 3,588 | bench `test=workload` |
-| Outline | die 1,291.20 x 1,803.06 um, frozen | 2,328,111 um2 | sign-off goal |
-| Clock insertion | at most 2.7 ns | 2.26 ns | `make clock-tree` |
-| Clock skew | at most 0.6 ns | 0.31 ns slow, 0.23 ns typical, 0.19 ns fast | `make clock-tree` |
-| Static IR drop | at most 3% per rail | VDD 0.085%, VSS 0.094% | sign-off, fed at 100 um chip straps |
-| Power | no limit | 60.1 mW on the workload at the typical corner | sign-off |
+| Outline and pins | die 1,291.20 x 1,803.06 um, frozen; pins as release 1.0 | 2,328,111 um2; outline and every pin equal to release 1.0's LEF | sign-off goal, `make lef-compare` |
+| Clock insertion | at most 2.7 ns | 2.29 ns | `make clock-tree` |
+| Clock skew | at most 0.6 ns | 0.25 ns slow, 0.17 ns typical, 0.14 ns fast | `make clock-tree` |
+| Static IR drop | at most 3% per rail | VDD 0.113%, VSS 0.092% | sign-off, fed at 100 um chip straps |
+| Power | no limit | 60.5 mW on the workload at the typical corner (leakage 24.8 uW) | sign-off |
+| Decap | at least 3 x P / (V^2 f) of the standard cells (650 pF), in every region | 722.4 pF, in all 51 tiles of 200 um with rows | `make decap` |
+| Spare cells | about 1% of the cells on a 200 um grid | 500 spares in 50 groups, with 200 tie cells | `views/usbl_spares.csv` |
+| West input path | under 150 um pin to register | 86.7 um on average, 109.7 um at worst | `make west-edge` |
+| Boundary slew | under 0.3 ns at the slow corner | 0.208 ns at worst | `make west-edge` |
 | DRC, LVS | clean | clean | sign-off |
 | Abutment | every east pin on its west pin | 195 of 195 pins | `make abutment` |
-| Two-instance model check | within 0.25 ns | 0.11 ns slow, 0.09 ns typical, 0.08 ns fast | `make pair` |
-| Neighbour clock skew of 0.2 ns | positive slack across the boundary | setup 1.37 ns, hold 0.69 ns | `make pair` |
+| Two-instance model check | within 0.25 ns | 0.12 ns slow, 0.10 ns typical, 0.08 ns fast | `make pair` |
+| Neighbour clock skew of 0.2 ns | positive slack across the boundary | setup 4.56 ns, hold 0.59 ns | `make pair` |
 | Seam between two instances | no DRC marker | none | `make seam` |
-| Scan | every flop but three in 8 chains | 8 chains of 799, flushed | `make scan-flush` |
+| Scan | every flop but three in 8 chains | 8 chains of 799, flushed; the 50 spare flops off the chains | `make scan-flush` |
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 536d1f2. Its views and `runs/signoff.csv` come from
+run G, the clean `make signoff` of commit bd4036c, whose layout the release
+run rebuilt. The record is `runs/release_1_1.rst`, with the group lines in
+`runs/signoff_release_1_1.txt` and `runs/signoff_clean_G.txt`.
+
+What changed from release 1.0:
+
+- Decap: the kit's decap cells to 722.4 pF before detailed routing, spread
+  over every free stretch of the rows with free sites kept for post-route
+  cells; the post-route ECO keeps them. The capacitance per cell is derived
+  from the kit's device figures in the specification (Layout features).
+- Spare cells: 50 groups of two inverters, two NAND2, two NOR2, a 2:1 mux,
+  an AOI21, an sg13g2_buf_8 and a reset flop, with four tie cells each, on a
+  200 um grid. The flops are clock-tree sinks and off the scan chains. How a
+  metal-only change uses them is in the integration notes.
+- Edge paths: each west input's port buffer, two delay cells and register,
+  and each east output's register, delay cell and port buffer, sit as a
+  group at the pin. The clock-tree stage's hold repair had placed release
+  1.0's cells hundreds of microns away; the cause is traced in
+  `runs/release_1_1.rst`.
+- New own checks in `make signoff`: `make west-edge` with its limits,
+  `make decap` and `make lef-compare` (nine in all).
+- The hand-off set adds `views/usbl_spares.csv`; the LEF keeps release
+  1.0's outline and pins, with new antenna figures behind them.
+
+With `--release` the command's DRC runs the kit's main deck only, for a
+block of over 10,000 cells. Run G's command, without `--release`, ran both
+decks (862 rules) on the same layout and passed; `signoff run
+signoff/usbl.toml --only drc` on the release run's own build is recorded in
+`runs/release_1_1.rst`.
+
+Open, none of which fails a target:
+
+- The latest clock sink at 2.29 ns is over the plan's 2.2 ns budget
+  (within the 2.7 ns limit).
+- Slice 4 of the lane array is placed between H1 and H3, not over H4, as
+  the flow uses no region constraints.
+- Decap is spread in proportion to the free sites, so the densest tiles
+  hold the least (22 pF per mm2 of rows at the least, 715 at the most).
+- Detailed routing took 1,943 s in run G against 1,307 s in release 1.0.
+- Metal density is not checked and is left to the chip, as are the other
+  items listed in the integration notes.
+- One mutant survives in the detector's lost-window logic (29 of 30).
 
 Release 1.0
 -----------
@@ -63,7 +117,8 @@ their antenna data, the seam check, and the integration notes.
 
 Open, none of which fails a target:
 
-- The west inputs' delay cells and port buffers lie far from their pins.
+- The west inputs' delay cells and port buffers lie far from their pins
+  (mended in release 1.1).
   `make west-edge` on the release build gives a pin-to-flop path of 460 um
   on average and 971 um at worst, against 57 um before the clock-tree
   stage's hold repair added the two delay cells. The worst path across the
