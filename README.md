@@ -102,7 +102,8 @@ database checksums, and its views equal the committed ones byte for byte.
 The record is `runs/release_1_0.rst`, with the group lines in
 `runs/signoff_release_1_0.txt`.
 
-The hand-off set:
+Release 1.0's hand-off set, in that commit (release 1.1's adds the list of
+spare cells, at the same paths):
 
 | View | Where |
 |---|---|
