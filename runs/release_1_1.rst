@@ -281,3 +281,11 @@ neighbour skew 4.562 ns setup and 0.590 ns hold; seam 0 markers; west path
 722.4 pF in all 51 tiles; the LEF's outline and every pin equal to release
 1.0's. The run ended at 04:06 (9,745 s, the first 70 minutes beside run G's
 sign-off).
+
+With ``--release`` the command's DRC ran the kit's main deck only and noted
+"the kit's extra rules were not run: this is a release of over 10,000
+cells". Once the release run's views were built, ``signoff run
+signoff/usbl.toml --only drc`` without ``--release`` ran on the release
+run's own build, with its own output folder, beside the release run: it ran
+both decks (862 rules, M1.b among them) and passed with no marker in 3,176
+s, ending at 04:16. Density was not checked in either run.

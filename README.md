@@ -75,10 +75,9 @@ What changed from release 1.0:
   1.0's outline and pins, with new antenna figures behind them.
 
 With `--release` the command's DRC runs the kit's main deck only, for a
-block of over 10,000 cells. Run G's command, without `--release`, ran both
-decks (862 rules) on the same layout and passed; `signoff run
-signoff/usbl.toml --only drc` on the release run's own build is recorded in
-`runs/release_1_1.rst`.
+block of over 10,000 cells. `signoff run signoff/usbl.toml --only drc`
+then ran both decks (862 rules, M1.b among them) on the release run's own
+build and passed, as run G's command had on the same layout.
 
 Open, none of which fails a target:
 
