@@ -287,5 +287,5 @@ With ``--release`` the command's DRC ran the kit's main deck only and noted
 cells". Once the release run's views were built, ``signoff run
 signoff/usbl.toml --only drc`` without ``--release`` ran on the release
 run's own build, with its own output folder, beside the release run: it ran
-both decks (862 rules, M1.b among them) and passed with no marker in 3,176
+both decks (862 rules, M1.b among them) and passed with no marker in 3,172
 s, ending at 04:16. Density was not checked in either run.
