@@ -6,6 +6,8 @@ include flow/flow.mk
 include flow/eco.mk
 include scripts/checks.mk
 include scripts/views.mk
+include flow/patched.mk
+include flow/metal.mk
 
 .PHONY: all cases bench mutants function early check-floorplan ci signoff
 
