@@ -9,6 +9,53 @@ synth = "build/flow/results/ihp-sg13g2/usbl/patched/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/usbl/metal/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/usbl/metal/6_final.gds"
 
+# FROZEN LAYOUT
+# Vias are counted on the metal layers that they join, so holding Metal5 also holds every Via4 and TopVia1.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/usbl/eco/6_final.odb"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Until the routed patch gives its own count of changed nets, the bound is that of the largest patch in the
+# plan: 45 spare gates of at most four pins each, and the four tie nets of each of six groups.
+[[goal]]
+figure = "nets_rerouted"
+max = 204
+
+# HAND-OFF VIEWS
+# Release 1.2's set is kept in views/release_1_2, beside release 1.1's set in views.
+[[rebuilt]]
+committed = "views/release_1_2/usbl.lef"
+built = "build/views_1_2/usbl.lef"
+
+[[rebuilt]]
+committed = "views/release_1_2/usbl_*.lib"
+built = "build/views_1_2/usbl_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1_2/usbl_pins.csv"
+built = "build/views_1_2/usbl_pins.csv"
+
+[[rebuilt]]
+committed = "views/release_1_2/usbl_spares.csv"
+built = "build/views_1_2/usbl_spares.csv"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
