@@ -36,8 +36,8 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Rebuilds the layout, runs the sign-off command and the project's own checks. RELEASE=1 runs the command
-# with --release.
+# Rebuilds release 1.1 and applies release 1.2's metal-only change, signs off both with the command and runs
+# the project's own checks on release 1.2. RELEASE=1 runs the command with --release.
 RELEASE ?= 0
 signoff:
 	RELEASE=$(RELEASE) scripts/signoff.sh
