@@ -8,6 +8,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include flow/patched.mk
 include flow/metal.mk
+include eco/eco.mk
 
 .PHONY: all cases bench mutants function early check-floorplan ci signoff
 
