@@ -6,7 +6,7 @@
 ECO_CONFIG = signoff/usbl_eco.toml
 PATCHED = build/patched
 
-.PHONY: patched patched-bench patched-function eco-patch
+.PHONY: patched patched-bench patched-function patched-mutants eco-patch
 
 patched:
 	eco/apply_patch.sh $(PATCHED)
@@ -16,6 +16,9 @@ patched-bench: patched
 
 patched-function: patched
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/patched_function
+
+patched-mutants: patched
+	$(PYTHON) eco/mutants.py
 
 eco-patch:
 	eco/make_patch.sh $(PATCHED)
