@@ -406,7 +406,8 @@ that meets a counter's own increment in the same cycle wins.
    * - 0x00
      - ID
      - RO
-     - 31 to 16: 0x05B1, 15 to 8: ``LANES``, 1 to 0: ``inst_id``
+     - 31 to 16: 0x05B1, 15 to 8: ``LANES``, 7 to 4: metal revision (0 in
+       releases 1.0 and 1.1, 1 in release 1.2), 1 to 0: ``inst_id``
      -
    * - 0x01
      - CONTROL
@@ -417,7 +418,8 @@ that meets a counter's own increment in the same cycle wins.
      - STATUS
      - RO, bit 2 cleared by writing OVERRUNS
      - 0: stopped, 1: window full, 2: overrun seen, 3: clear in progress,
-       4: BIST active, 11 to 8: codes armed
+       4: BIST active, 11 to 8: codes armed, 15 to 12: windows open (0 in
+       releases 1.0 and 1.1)
      -
    * - 0x03
      - FILL
@@ -473,6 +475,61 @@ that meets a counter's own increment in the same cycle wins.
 
 A RATIO field written outside 2 to 8 is stored as the nearer end of that
 range.
+
+Window flags and revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds two read-only fields, and both read 0 in releases 1.0 and
+1.1. ID bits 7 to 4 hold the metal revision, which is 1 in release 1.2 and
+rises with every later metal-only change. A host reads it before it relies on
+the window flags.
+
+STATUS bit 12 + k reads 1 while the window of code k is open and the code is
+enabled. The flags serve a host that stops the sequencer to reload replicas. A
+window that is open at the stop stays open and goes on with the sweeps after
+the next start, which then correlate against the new replicas (see
+Detection). From the flags the host can decide to let such a window finish
+before the load, or to disable the code, which drops the window without a
+report. While the sequencer runs, a window can open between a read and the
+host's next write, so the flags are exact only while the sequencer is stopped
+and no sweep runs.
+
+The figures below count cycles at the west pins. A read is timed by the cycle
+in which its header is at the west pins, and w is the cycle in which a sample
+is written to the history (t + 3 for a sample at the pins in cycle t that finds
+the sequencer free).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - First read that shows it
+   * - window opened by hypothesis j = 4b + k of the sweep of w, which pass
+       q = floor(j / H) evaluates in lane h = j mod H
+     - w + 534 + 512q + 10h
+   * - window closed at the end of its last sweep, that of w
+     - w + 3,627
+   * - code k disabled by a CONTROL write
+     - the read whose header directly follows the write's value word
+   * - STATUS bit 0 (stopped), with ``run`` cleared during the sweep of w
+     - w + 3,584
+
+A flag rises in the cycle after the floor update that opens its window, so a
+read one cycle earlier than the figure still reads 0. At this size a window
+opened by the first result of code 0 in a sweep (bin 0, pass 0, lane 0) shows
+from w + 534, and one opened by that of code 3 (pass 1, lane 0) from
+w + 1,046. A window closes when the detector has taken the last result of its
+last sweep. A CONTROL write takes effect at the end of its value word, and the
+detector drops the window one cycle later. Each flag is ANDed with its enable,
+so a read in the cycle right after the write already reads 0 and the flags
+keep chain order like every other register.
+
+STATUS can show stopped up to 43 cycles before the detector has taken the last
+results of the final sweep, and a window can still open or close in those
+cycles. The flags are therefore final in every read whose header reaches the
+west pins 43 cycles or more after the first read that shows stopped. They then
+hold until the sweep of the first sample after the next start, or until a
+CONTROL write disables a code.
 
 BIST port
 ---------
@@ -547,6 +604,10 @@ Meeting requests
      - in chain order; the read returns the value after the write
    * - register write and a counter increment in one cycle
      - the write wins
+   * - STATUS read and a CONTROL write that disables a code with its window
+       open
+     - in chain order, so a read right after the write reads the code's window
+       flag as 0
    * - report or response against passing traffic
      - passing traffic first; the instance inserts only between packets with
        its queue empty, and queued passing words follow the inserted packet

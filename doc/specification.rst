@@ -791,6 +791,18 @@ that a shorter interval than the figure does overrun, and that a sample
 reaching the pins in the cycle before a held sample is written does not
 overrun. Its activity is used for power and IR analysis.
 
+Release 1.2's bench is part of its patch on the release 1.1 sources and runs
+on the patched copy under the ECO configuration (``make patched-function``).
+It adds a twelfth run, ``test=status``, which reads the window flags in STATUS
+and the revision in ID through the chain. On a synthetic scene it arms all
+four codes with windows of 1, 64, 2 and 3 sweeps and reads each edge of the
+flags in consecutive cycles: the opening of every code, the end of the closing
+sweep, the cycle right after a CONTROL write that disables a code, and a stop
+and restart with the 64-sweep window open. Its reports are checked word for
+word. ``make patched-mutants`` applies 16 mutants of the patch's own lines to
+fresh copies and requires a failing run for each, with the unchanged copy
+passing.
+
 Further checks:
 
 - The SRAM wrappers assert the test select rule in every run.
