@@ -6,6 +6,8 @@ VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
 VIEWS_SPEF ?=
 VIEWS_OUT ?= build/views
+# SPARES_MAP may name a metal-only change's table of the spares it used, which the spares list then marks.
+SPARES_MAP ?=
 PAIR_OUT ?= build/pair
 CLOCK_OUT ?= build/clock_tree
 SEAM_OUT ?= $(VIEWS_OUT)/seam
@@ -20,15 +22,20 @@ VIEW_SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 VIEW_CELL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(VIEW_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 
-.PHONY: views pair abutment clock-tree seam west-edge decap lef-compare
+.PHONY: views views-1-2 pair abutment clock-tree seam west-edge decap lef-compare
 
 views: $(VIEWS_OUT)/layout.tcl $(VIEW_LIBERTY) $(VIEWS_OUT)/usbl.gds $(VIEW_SDC)
 
+# Release 1.2's set, from the metal-only change's database, with the spares that it used.
+views-1-2:
+	$(MAKE) views VIEWS_ODB=$(METAL_RESULTS)/6_final.odb VIEWS_OUT=build/views_1_2 SPARES_MAP=eco/spares.csv
+
 # LEF, NETLISTS, PIN ORDER, SCAN CHAINS, SPEF
 # layout.tcl is the stamp of this step, so it is removed again when the antenna data or the read-back fails.
-$(VIEWS_OUT)/layout.tcl: $(VIEWS_ODB) $(VIEWS_SPEF) scripts/views.tcl scripts/corners.tcl scripts/lef_antenna.py scripts/lef_read.tcl
+$(VIEWS_OUT)/layout.tcl: $(VIEWS_ODB) $(VIEWS_SPEF) $(SPARES_MAP) scripts/views.tcl scripts/corners.tcl scripts/lef_antenna.py \
+  scripts/lef_read.tcl
 	mkdir -p $(VIEWS_OUT)
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUT=$(VIEWS_OUT) \
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUT=$(VIEWS_OUT) SPARES_MAP=$(SPARES_MAP) \
 	  $(VIEW_OPENROAD) scripts/views.tcl > $(VIEWS_OUT)/views.log 2>&1 || (tail -20 $(VIEWS_OUT)/views.log; exit 1)
 	$(KLAYOUT_PYTHON) scripts/lef_antenna.py --lef $(VIEWS_OUT)/usbl.lef --ports $(VIEWS_OUT)/antenna_ports.txt \
 	  $(VIEW_CELL_LEFS) >> $(VIEWS_OUT)/views.log 2>&1 || (rm -f $@; tail -5 $(VIEWS_OUT)/views.log; exit 1)

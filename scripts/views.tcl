@@ -155,18 +155,75 @@ foreach inst [$block getInsts] {
       [expr {[string match tie_* $role] ? "tie" : "spare"}] $x $y [$inst getOrient]]
   }
 }
+
+# USED SPARES
+# SPARES_MAP names the metal-only change's table of the spares that it connected. Each must be a spare gate
+# of the database with the cell and pin nets that the table gives, so that the list handed off is the layout's.
+set used {}
+if {[info exists ::env(SPARES_MAP)] && $::env(SPARES_MAP) ne ""} {
+  set map_file [open $::env(SPARES_MAP)]
+  set header [string trim [gets $map_file]]
+  if {$header ne "group,instance,cell,function,pins"} {
+    error "$::env(SPARES_MAP) begins with '$header', not group,instance,cell,function,pins"
+  }
+  while {[gets $map_file line] >= 0} {
+    set fields [split [string trim $line] ,]
+    if {$fields eq ""} continue
+    if {[llength $fields] != 5} {
+      error "$::env(SPARES_MAP): '$line' has [llength $fields] fields, not 5"
+    }
+    lassign $fields group name cell function pins
+    set row [lsearch -exact -inline -index 1 $spares $name]
+    if {$row eq "" || [lindex $row 3] ne "spare" || [lindex $row 0] ne $group} {
+      error "$::env(SPARES_MAP): $name is no spare gate of group $group in the database"
+    }
+    if {[lindex $row 2] ne $cell} {
+      error "$::env(SPARES_MAP): $name is a [lindex $row 2], not a $cell"
+    }
+    if {[dict exists $used $name]} {
+      error "$::env(SPARES_MAP): $name is listed twice"
+    }
+    set inst [$block findInst $name]
+    foreach connection [split $pins ";"] {
+      lassign [split $connection =] pin expected
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "$::env(SPARES_MAP): $cell has no pin $pin"
+      }
+      set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+      if {[string map {\\ {}} $net] ne [string map {\\ {}} [string trim $expected]]} {
+        error "$::env(SPARES_MAP): $name/$pin is on net '$net' in the database, not '$expected'"
+      }
+    }
+    dict set used $name $function
+  }
+  close $map_file
+  if {[dict size $used] == 0} {
+    error "$::env(SPARES_MAP) lists no used spare"
+  }
+}
+
+# The function column is written only with a map, so that release 1.1's list stays as it was handed off.
 set spare_file [open $out/usbl_spares.csv w]
-puts $spare_file "group,instance,cell,role,x_um,y_um,orient"
+puts $spare_file "group,instance,cell,role,x_um,y_um,orient[expr {[dict size $used] ? ",function" : ""}]"
 foreach row [lsort -index 1 [lsort -index 0 $spares]] {
   lassign $row group name cell role x y orient
-  puts $spare_file [format "%s,%s,%s,%s,%.3f,%.3f,%s" $group $name $cell $role \
-    [expr {$x / double($micron)}] [expr {$y / double($micron)}] $orient]
+  set line [format "%s,%s,%s,%s,%.3f,%.3f,%s" $group $name $cell \
+    [expr {[dict exists $used $name] ? "used" : $role}] [expr {$x / double($micron)}] [expr {$y / double($micron)}] $orient]
+  if {[dict size $used]} {
+    append line "," [expr {[dict exists $used $name] ? [dict get $used $name] : ""}]
+  }
+  puts $spare_file $line
 }
 close $spare_file
 set spare_groups [llength [lsort -unique [lmap row $spares {lindex $row 0}]]]
 set spare_count [llength [lsearch -all -index 3 $spares spare]]
 puts "SPARES $spare_count spare cells and [expr {[llength $spares] - $spare_count}] tie cells in $spare_groups groups\
   written to $out/usbl_spares.csv"
+if {[dict size $used]} {
+  set used_groups [llength [lsort -unique [lmap name [dict keys $used] {lindex [lsearch -exact -inline -index 1 $spares $name] 0}]]]
+  puts "SPARES [dict size $used] used in $used_groups groups, from $::env(SPARES_MAP)"
+}
 if {$spare_count == 0} {
   error "no spare cells in the database"
 }
