@@ -32,11 +32,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Until the routed patch gives its own count of changed nets, the bound is that of the largest patch in the
-# plan: 45 spare gates of at most four pins each, and the four tie nets of each of six groups.
+# The patch changes 53 nets: 15 existing signal nets gain or lose a pin, 17 tie nets lose spare inputs and
+# 21 nets are new (eco/spares.csv, eco/rewire.csv).
 [[goal]]
 figure = "nets_rerouted"
-max = 204
+max = 53
 
 # HAND-OFF VIEWS
 # Release 1.2's set is kept in views/release_1_2, beside release 1.1's set in views.
