@@ -54,6 +54,7 @@ METAL_TIMING = $(METAL_WORK)/timing
 .PHONY: metal-timing
 
 metal-timing:
+	mkdir -p $(METAL_TIMING)
 	for side in base:$(METAL_BASE) metal:$(METAL_RESULTS)/6_1_fill.odb; do \
 	  name=$${side%%:*}; odb=$${side#*:}; mkdir -p $(METAL_TIMING)/$$name; \
 	  EXTRACT_ODB=$$odb EXTRACT_OUT=$(METAL_TIMING)/$$name openroad -no_init -no_splash -threads 8 -exit \
