@@ -65,3 +65,15 @@ metal-timing:
 	      | sed "s/^/$$name /" || exit 1; \
 	  done; done; \
 	done | tee $(METAL_TIMING)/paths.txt
+
+# PATCH MAPPING AIDS
+# Nets of the read multiplexer that equal an address decode, over all 256 addresses, and the free Via1
+# sites on every spare pin under release 1.1's Metal2 wiring. eco/spares.csv was mapped with both.
+.PHONY: metal-decodes metal-access
+
+metal-decodes:
+	$(PYTHON) eco/decode_nets.py $(ECO_RESULTS)/6_final.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+metal-access:
+	openroad -python -no_splash -exit eco/pin_access.py $(METAL_BASE)

@@ -37,6 +37,18 @@ proc worst {kind args} {
   return [format %.3f [get_property [lindex $paths 0] slack]]
 }
 
+foreach bit {4 12 13 14 15} {
+  set pins {}
+  foreach slot {0 1 2 3} {
+    lappend pins [get_pins "u_chain.g_response\\\[$slot\\\].data_entry_q\\\[$bit\\\]\$_DFF_P_/D"]
+  }
+  puts "ECO_TIMING $corner $mode read_bit_$bit setup [worst max -to $pins] hold [worst min -to $pins]"
+}
+foreach code {0 1 2 3} {
+  set flop [lindex $flag_flops $code]
+  puts "ECO_TIMING $corner $mode window_$code setup [worst max -from $flop] hold [worst min -from $flop]"
+}
+
 foreach {name selection} [list \
   read_data [list -to [get_pins -of_objects $read_flops -filter "name == D"]] \
   flags [list -from $flag_flops] \

@@ -51,15 +51,15 @@ if ! make patched || ! make patched-synth || ! make metal || ! make views-1-2; t
 fi
 
 # SIGN-OFF COMMAND
-# The two runs go side by side and share the 8 threads that the flow uses.
+# The two runs go side by side with 7 jobs each, on the 15 cores of the machine.
 release=()
 if [ "${RELEASE:-0}" = 1 ]; then
   release=(--release)
 fi
 rm -f build/signoff_usbl.txt build/signoff_usbl_eco.txt
-signoff run signoff/usbl.toml -j 4 "${release[@]}" --out build/signoff/usbl 2>&1 | tee build/signoff_usbl.txt &
+signoff run signoff/usbl.toml -j 7 "${release[@]}" --out build/signoff/usbl 2>&1 | tee build/signoff_usbl.txt &
 if [ "$eco_built" = 1 ]; then
-  signoff run signoff/usbl_eco.toml -j 4 "${release[@]}" --out build/signoff/usbl_eco 2>&1 \
+  signoff run signoff/usbl_eco.toml -j 7 "${release[@]}" --out build/signoff/usbl_eco 2>&1 \
     | tee build/signoff_usbl_eco.txt &
 fi
 wait
