@@ -290,6 +290,84 @@ requirements and the release 1.0 records and scripts.
      - "Ashore-USBL specification", Layout features;
        ``views/usbl_spares.csv``
 
+Review of the release 1.2 plan
+------------------------------
+
+The plan for release 1.2 (two read-only fields added by a metal-only change
+on release 1.1's signed-off database) was read against the requirements, the
+interface, the read multiplexer and detector RTL, the release 1.1 flow,
+spares list and records, and the sign-off command's notes on ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - MR-1
+     - The detailed router rips up and reroutes neighbouring nets and the
+       clock trunk whatever their wire type, and an earlier post-route ECO
+       of this block left a trunk net open. Rerouted neighbours get new
+       wires with no repair allowed, against a hold WNS of +0.050 ns, and
+       Metal5 changes.
+     - high
+     - Only the changed nets are routed, in a scratch design read from the
+       patched DEF in which every other net is held as special wiring, and
+       their wiring is spliced back (``make metal``).
+     - ``flow/metal_splice.py`` (every other net's wire encoding against
+       release 1.1's), sign-off ``frozen`` with Metal5 and the top layers
+       held and the goal on ``nets_rerouted``; run H: 46,636 nets
+       unchanged, 49 routed
+   * - MR-2
+     - A CONTROL write takes effect at the end of its value word and the
+       detector clears the window flag one cycle later, so a STATUS read
+       header in the next cycle would still read the window open.
+     - medium
+     - The read term is the window flag ANDed with the code's enable, and
+       the interface gives the cycle at both edges of a window.
+     - ``test=status`` (a read in the cycle after each disabling write),
+       ``make patched-mutants`` (the enable dropped)
+   * - MR-3
+     - While the sequencer runs, a host's STATUS read and its later disable
+       cross the chain at different times, so the bit cannot show a lost
+       reply, which was the plan's first reason for it.
+     - medium
+     - The reason is stated for the stopped sequencer: a window open at a
+       stop goes on after the next start, against replicas that may have
+       been reloaded. The interface gives from which cycle after STATUS
+       reads stopped the bits are final.
+     - "Ashore-USBL interface", Window flags and revision; ``test=status``
+       (a stop and restart with a 64-sweep window open)
+   * - MR-4
+     - Each spare group holds one MUX2 and one AOI21, and rebuilding the ID
+       and STATUS decodes takes about 11 more gates, so two or three groups
+       cannot hold the change.
+     - high
+     - The read multiplexer already holds nets equal to both decodes, found
+       by evaluating its address cone over all 256 addresses (``make
+       metal-decodes``), so no decode is rebuilt. Release 1.1's Metal2
+       wiring covers the output pins of three nearby groups' MUX2 (``make
+       metal-access``), so STATUS bits 14 and 15 use a MUX2 selected by the
+       decode and bits 12 and 13 an AOI21 or NOR2 term with a NAND2 as the
+       output inverter. 18 gates from six groups.
+     - sign-off ``equiv`` against the synthesis of the patched RTL, and the
+       gate simulation of ``test=status`` on the patched netlist; run H
+   * - MR-5
+     - Each window flag drives the detector's opening and store logic and
+       the enables of its peak-store clock gates. A branch of about 600 um
+       to the read path adds about 0.12 pF at the slow corner, and no driver
+       may be resized or added.
+     - medium
+     - Flags 2 and 3 are tapped through a spare sg13g2_buf_8 and a spare
+       inverter pair. Flags 0 and 1 already have inverters in the detector,
+       and a spare NOR2 of each flag's inverted net and the inverted enable
+       gives the open-window term, so those flag nets get no load.
+     - ``make metal-timing`` (every path from the four flags at three
+       corners in both modes, against release 1.1's); run H
+
 Found during implementation
 ---------------------------
 
