@@ -352,7 +352,7 @@ spares list and records, and the sign-off command's notes on ECOs.
        wiring covers the output pins of three nearby groups' MUX2 (``make
        metal-access``), so STATUS bits 14 and 15 use a MUX2 selected by the
        decode and bits 12 and 13 an AOI21 or NOR2 term with a NAND2 as the
-       output inverter. 18 gates from six groups.
+       output inverter. 19 gates from six groups.
      - sign-off ``equiv`` against the synthesis of the patched RTL, and the
        gate simulation of ``test=status`` on the patched netlist; run H
    * - MR-5

@@ -160,15 +160,54 @@ A metal-only change uses them as follows:
    must be cleared by reset.
    The spare flops are not in the scan chains and have no scan pins, so a
    flop that a change uses is not scanned.
-4. Route only the changed nets, on Metal1 to Metal5 and their vias, with
+4. Route only the changed nets, on Metal2 to Metal4 and their vias, with
    every other wire held; extract, time at the three corners, and run DRC,
    LVS and the hand-off views again. The cells, the diffusion and the poly
    are unchanged, so the chip's base-layer masks are too.
+
+Release 1.1's Metal2 wiring runs over some spare pins. Before picking a
+spare, ``make metal-access`` lists the free Via1 sites on every spare pin;
+the output pins of the 2:1 muxes in groups r1c2, r2c2 and r2c3 have none.
+``make metal`` is the scripted form of steps 2 and 4 used for release 1.2.
 
 The spare gates are dont_touch in the database so that no repair step
 removes them; the spare flops are not, because the clock tree builder must
 reach them. The spares count in the placed cell figures and not in the
 synthesized ones.
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only change on release 1.1. It adds two read-only
+fields, which read 0 in releases 1.0 and 1.1 ("Ashore-USBL interface",
+Window flags and revision):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Register
+     - Bits
+     - Release 1.2
+   * - STATUS (0x02)
+     - 15:12
+     - open window of codes 3 to 0, the window flag ANDed with the code's
+       enable in CONTROL
+   * - ID (0x00)
+     - 7:4
+     - metal revision, 1 (0 in releases 1.0 and 1.1)
+
+Software should read the revision in ID before it relies on the STATUS
+bits. Every later metal-only change raises it.
+
+The change uses 19 spare gates of six groups (r1c1, r1c2, r1c3, r2c2, r2c3
+and r3c2), and ``views/release_1_2/usbl_spares.csv`` marks each with its
+new function. The other 431 spare gates and the 50 spare flops stay free.
+No cell was added, removed, moved or resized, so the base layers and
+Metal5 and above are release 1.1's. The changed masks are Metal1 (only the
+landing pads of new Via1 cuts), Via1, Metal2, Via2, Metal3, Via3 and
+Metal4. The LEF keeps release 1.0's outline and pins; only a few of its
+obstruction rectangles differ from release 1.1's.
 
 Corners
 -------

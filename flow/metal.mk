@@ -15,14 +15,14 @@ METAL_ENV = METAL_BASE=$(abspath $(METAL_BASE)) \
   METAL_PATCHED=$(METAL_WORK)/patched.odb METAL_PATCHED_DEF=$(METAL_WORK)/patched.def \
   METAL_ROUTED=$(METAL_WORK)/routed.odb METAL_MARKERS=$(METAL_WORK)/route_drc.rpt \
   METAL_ANTENNA_REPORT=$(METAL_WORK)/antenna.rpt METAL_FINAL=$(METAL_RESULTS)/6_1_fill.odb \
-  METAL_LEFS="$(METAL_LEFS)" METAL_THREADS=8
+  METAL_CHECK_REPORT=$(METAL_WORK)/check_drc.rpt METAL_LEFS="$(METAL_LEFS)" METAL_THREADS=8
 
-.PHONY: metal metal-patch metal-route metal-splice
+.PHONY: metal metal-patch metal-route metal-splice metal-check
 
 metal: $(METAL_BASE)
 	rm -rf $(METAL_WORK) $(foreach folder,results logs reports objects,$(FLOW_WORK)/$(folder)/ihp-sg13g2/usbl/metal)
 	mkdir -p $(METAL_WORK) $(METAL_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/usbl/metal
-	$(MAKE) --no-print-directory metal-patch metal-route metal-splice
+	$(MAKE) --no-print-directory metal-patch metal-route metal-splice metal-check
 	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
 	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 	$(METAL_ORFS) do-6_report do-gds
@@ -44,6 +44,11 @@ metal-splice:
 	$(METAL_ENV) openroad -python -no_splash -exit flow/metal_splice.py > $(METAL_WORK)/splice.log 2>&1 \
 	  || (tail -20 $(METAL_WORK)/splice.log; exit 1)
 	grep '^METAL' $(METAL_WORK)/splice.log
+
+metal-check:
+	$(METAL_ENV) openroad -no_init -no_splash -threads 8 -exit flow/metal_check.tcl > $(METAL_WORK)/check.log 2>&1 \
+	  || (grep -E 'FLW-096[23]|Error' $(METAL_WORK)/check.log; exit 1)
+	grep 'FLW-0962' $(METAL_WORK)/check.log
 
 # PATCH TIMING
 # Setup and hold at every corner in both modes on the paths that the patch changes or loads, for the ECO's

@@ -32,11 +32,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The patch changes 49 nets: 15 existing signal nets gain or lose a pin, 16 tie nets lose spare inputs and
-# 18 nets are new (eco/spares.csv, eco/rewire.csv).
+# The patch changes 50 nets: 15 existing signal nets gain or lose a pin, 16 tie nets lose spare inputs and
+# 19 nets are new (eco/spares.csv, eco/rewire.csv).
 [[goal]]
 figure = "nets_rerouted"
-max = 49
+max = 50
 
 # HAND-OFF VIEWS
 # Release 1.2's set is kept in views/release_1_2, beside release 1.1's set in views.
