@@ -320,7 +320,7 @@ spares list and records, and the sign-off command's notes on ECOs.
      - ``flow/metal_splice.py`` (every other net's wire encoding against
        release 1.1's), sign-off ``frozen`` with Metal5 and the top layers
        held and the goal on ``nets_rerouted``; run H: 46,636 nets
-       unchanged, 49 routed
+       unchanged, 50 routed
    * - MR-2
      - A CONTROL write takes effect at the end of its value word and the
        detector clears the window flag one cycle later, so a STATUS read

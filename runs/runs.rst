@@ -271,3 +271,12 @@ of release 1.1 a ``make signoff RELEASE=1`` from a clean clone of commit
      - 0, LVS clean
      - 47,193
      - SIGNOFF PASS, record and rebuilt passing; layout and views equal to run G's; own checks 9 of 9
+   * - metal H
+     - metal-only change of release 1.2 on release 1.1's database, make metal and signoff/usbl_eco.toml with --record, work tree, commit 72af812
+     - +0.287
+     - 0.00
+     - +0.050
+     - 0
+     - 0, LVS clean
+     - 47,193
+     - SIGNOFF PASS usbl_eco; 19 spare gates, 50 changed nets, 0 cells added, removed, moved or resized; Metal5 and above unchanged (runs/release_1_2.rst)

@@ -46,6 +46,66 @@ buildable from its own commit (below).
 | Seam between two instances | no DRC marker | none | `make seam` |
 | Scan | every flop but three in 8 chains | 8 chains of 799, flushed; the 50 spare flops off the chains | `make scan-flush` |
 
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only change on release 1.1, with its own sign-off
+configuration, `signoff/usbl_eco.toml`. Its release commit is 72af812.
+Its release run, one `make signoff RELEASE=1` from a clean clone of that
+commit, was started on 2026-12-22 and its result is recorded in
+`runs/release_1_2.rst` when it ends; until then the figures below are from
+run H, the same stage and sign-off in the work tree on commit 72af812
+(`SIGNOFF PASS usbl_eco: 31 passed; not applicable: levels, faults, record`,
+without `--release`, DRC with both decks).
+
+What changed from release 1.1:
+
+- STATUS bits 15 to 12 read the open window of codes 3 to 0, each ANDed
+  with its enable in CONTROL, and ID bits 7 to 4 read the metal revision, 1
+  ("Ashore-USBL interface", Window flags and revision).
+- The RTL, bench and model in the tree stay release 1.1's. The change is
+  `eco/release_1_2.patch`, which `make patched` applies to a copy in
+  `build/patched`; `make patched-synth` synthesises the copy for the
+  equivalence proof.
+- `make metal` connects 19 spare gates of six groups (`eco/spares.csv`,
+  `eco/rewire.csv`) on release 1.1's signed-off database, routes only the
+  50 changed nets in a scratch design with every other net held, splices
+  their wiring back and checks it (`make metal-check`).
+- Release 1.2's views are in `views/release_1_2/`; the spares list marks
+  each used spare with its new function.
+
+Masks: Metal1 (only under new Via1 cuts), Via1, Metal2, Via2, Metal3, Via3
+and Metal4 changed. The base layers, Metal5, TopVia1, TopMetal1, TopVia2
+and TopMetal2 are release 1.1's (sign-off `frozen`, 0 changes each).
+
+| Target | Specification | Release 1.2 (run H) | From |
+|---|---|---|---|
+| Clock, setup in func | 120 MHz (8.333 ns) at the slow corner | met, WNS +0.287 ns | sign-off |
+| Hold, both modes | met at the slow and fast corners | met, WNS +0.050 ns at the fast corner | sign-off |
+| Slew, capacitance, fanout | within the kit's limits | met | sign-off |
+| Frozen layout | no cell added, removed, moved or resized; only the changed nets rerouted | 0, 0, 0, 0; 50 nets | sign-off goals |
+| Equivalence | routed netlist equal to the patched RTL | 227 of 227 outputs, 6,395 of 6,395 registers | sign-off `equiv` |
+| New paths | setup and hold at every corner in both modes | STATUS bits 12 to 15 and ID bit 4: setup +0.302 ns, hold +0.213 ns at worst | `make metal-timing` |
+| Sweep between samples | 3,584 to 3,750 cycles | 3,588 | bench |
+| Power | no limit | 60.5 mW at the typical corner | sign-off |
+| Static IR drop | at most 3% per rail | VDD 0.113% | sign-off |
+| DRC, LVS | clean | clean, both decks | sign-off |
+
+Release 1.1 is rebuilt and signed off by the same `make signoff`, from
+`signoff/usbl.toml` and `views/`, before the change is applied. To rebuild
+release 1.1 or 1.0 from their own commits, check out 536d1f2 or 6b5fb0b in a
+clean clone and run `make signoff RELEASE=1` from an empty build folder.
+
+Open in release 1.2:
+
+- The release run's result is not yet recorded here.
+- The own checks (pair, abutment, seam, west edge, decap, LEF comparison,
+  clock tree, scan flush, reset) on release 1.2's database run in
+  `make signoff`; in run H they were not run on this mapping's database.
+  They passed on the fourth mapping's database (`runs/release_1_2.rst`).
+- The mutation survivor in the detector's lost-window logic is release
+  1.1's and stays listed.
+
 Release 1.1
 -----------
 
