@@ -395,12 +395,67 @@ survivor is release 1.1's, in the detector's lost-window logic, which no
 port sequence reaches) and 20 of 20 control mutants. ``make
 patched-mutants`` kills 16 of 16 mutants of the new lines (commit 82d567d).
 
-Own checks
-----------
+Release run
+-----------
 
-``make signoff`` runs the own checks on release 1.2's database after the
-sign-off runs. They were not run on run H's database in the work tree. On
-the fourth mapping's database, in the previous work build, all nine passed:
+Release 1.2 is commit 72af812. Its release run was one ``make signoff
+RELEASE=1`` from a clean clone of that commit, with 8 threads, on
+2026-12-22 from 14:16:19 to 15:51:31 UTC (5,712 s). The group lines are in
+``runs/signoff_release_1_2.txt``::
+
+    SIGNOFF PASS usbl: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS usbl_eco: 32 passed; not applicable: levels, faults
+    make signoff: release 1.1 ended in 'SIGNOFF PASS usbl: ...', release 1.2
+    in 'SIGNOFF PASS usbl_eco: ...', and 9 of 9 own checks on release 1.2
+    passed (0 failed, 0 open)
+
+Both runs had ``--release``, with ``rebuilt`` 6 of 6 and ``record`` 15 of 15
+passing in each; ``frozen`` passed 12 of 12 and the goals 9 of 9 (cells
+added, removed, moved and resized 0, nets rerouted 50). The release run's
+databases of release 1.1 (``eco/6_final.odb``) and release 1.2
+(``metal/6_final.odb``) are byte-equal to run H's. Its GDS of release 1.2
+has the same size as run H's and differs in 1,326 bytes, in six-byte groups
+at the date fields of the library and structure headers; no XOR of the two
+was run. Figures of release 1.2 in the release run: setup WNS +0.287432 ns,
+hold WNS +0.05024 ns, wire length 2.692 m, power 60.45 mW, IR drop 0.113%.
+
+With ``--release`` the DRC ran the kit's main deck only (590 rules, no
+marker), since the block has over 10,000 cells. Both decks (862 rules)
+passed with no marker in run H.
+
+Own checks on release 1.2's database in the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.2
+   * - scan flush
+     - 8 chains of 799 flops delivered; the 50 spare flops off the chains
+   * - reset
+     - no unknown at an output after reset
+   * - clock tree
+     - insertion 2.288 ns; skew 0.250, 0.171 and 0.136 ns (slow, typical,
+       fast)
+   * - abutment
+     - 195 of 195 pins matched on Metal3
+   * - pair
+     - model against flat within 0.124 ns; flat setup 4.56 ns and hold
+       0.59 ns with 0.2 ns neighbour skew
+   * - seam
+     - 0 markers with both decks
+   * - west edge
+     - 86.7 um on average and 109.7 um at worst; boundary slew 0.208 ns
+   * - decap
+     - 722.4 pF, 11,418 decap_8 and 7,265 decap_4, in all 51 tiles
+   * - LEF comparison
+     - outline and every pin equal to release 1.0's
+
+Own checks in earlier work
+--------------------------
+
+They were not run on run H's database in the work tree. On the fourth
+mapping's database, in an earlier work build, all nine passed:
 abutment, LEF comparison, decap (722.4 pF), west edge (109.7 um and
 0.208 ns at worst), clock tree, pair, seam, scan flush and reset.
 
@@ -409,4 +464,5 @@ Run time
 
 On run H's build: ``make final``, ``make eco`` and ``make views`` (release
 1.1 from an empty build folder) 47 min 25 s; ``make metal`` 4 min 12 s;
-``make views-1-2`` 2 min 38 s; the sign-off run about 40 min.
+``make views-1-2`` 2 min 38 s; the sign-off run about 40 min. The release run's whole ``make signoff``
+with both sign-off runs and the own checks took 5,712 s.

@@ -280,3 +280,12 @@ of release 1.1 a ``make signoff RELEASE=1`` from a clean clone of commit
      - 0, LVS clean
      - 47,193
      - SIGNOFF PASS usbl_eco; 19 spare gates, 50 changed nets, 0 cells added, removed, moved or resized; Metal5 and above unchanged (runs/release_1_2.rst)
+   * - release 1.2
+     - make signoff RELEASE=1 from a clean clone of 72af812: release 1.1 rebuilt and signed off, metal-only change, both configurations with --release
+     - +0.287
+     - 0.00
+     - +0.050
+     - 0
+     - 0, LVS clean
+     - 47,193
+     - SIGNOFF PASS usbl and usbl_eco, record and rebuilt passing in both; databases equal to run H's; own checks 9 of 9; 5,712 s

@@ -12,15 +12,17 @@ the chain pass through each of them from west to east.
 
 <img src="runs/usbl_routed_small.png" width="420" alt="routed layout of release 1.1: SRAMs, units, decap, spare groups, clock trunk and pin bands">
 
-The block is **signed off** at the specification's targets and released as
-**release 1.1**, commit 536d1f2. Release 1.1 is release 1.0's design (RTL,
+The block is **signed off** at the specification's targets. The latest
+release is **release 1.2**, commit 72af812, a metal-only change on release
+1.1 (below); its release run passed both sign-off configurations with
+`--release` and all nine own checks. Release 1.1 is commit 536d1f2. Release 1.1 is release 1.0's design (RTL,
 outline and pins unchanged) with decap in the rows, spare cells for a
 metal-only change, and the edge paths' hold delay cells beside their pins.
 Its release run was one `make signoff RELEASE=1` from a clean clone of that
 commit (8 threads, 9,745 s). The command ran with `--release` and ended
 `SIGNOFF PASS usbl: 31 passed; not applicable: frozen, levels, faults`, with `record` and `rebuilt` passing, and all nine own checks passed.
-`signoff/pending` is empty. The table gives the specification's targets
-against the release run's figures. Release 1.0 (commit 6b5fb0b) stays
+`signoff/pending` is empty. The table below gives the specification's targets
+against release 1.1's release run figures (release 1.2's are in its section). Release 1.0 (commit 6b5fb0b) stays
 buildable from its own commit (below).
 
 | Target | Specification | Release 1.1 | From |
@@ -50,13 +52,16 @@ Release 1.2
 -----------
 
 Release 1.2 is a metal-only change on release 1.1, with its own sign-off
-configuration, `signoff/usbl_eco.toml`. Its release commit is 72af812.
-Its release run, one `make signoff RELEASE=1` from a clean clone of that
-commit, was started on 2026-12-22 and its result is recorded in
-`runs/release_1_2.rst` when it ends; until then the figures below are from
-run H, the same stage and sign-off in the work tree on commit 72af812
-(`SIGNOFF PASS usbl_eco: 31 passed; not applicable: levels, faults, record`,
-without `--release`, DRC with both decks).
+configuration, `signoff/usbl_eco.toml`. Its release commit is **72af812**.
+Its release run was one `make signoff RELEASE=1` from a clean clone of that
+commit (8 threads, 2026-12-22, 5,712 s). It rebuilt release 1.1 and signed
+it off (`SIGNOFF PASS usbl: 31 passed; not applicable: frozen, levels,
+faults`), applied the change and signed it off (`SIGNOFF PASS usbl_eco: 32
+passed; not applicable: levels, faults`), both with `--release` and with
+`record` and `rebuilt` passing, and ran the nine own checks on release
+1.2's database, all passing. `signoff/pending` is empty. The group lines
+are in `runs/signoff_release_1_2.txt` and the record in
+`runs/release_1_2.rst`.
 
 What changed from release 1.1:
 
@@ -78,18 +83,23 @@ Masks: Metal1 (only under new Via1 cuts), Via1, Metal2, Via2, Metal3, Via3
 and Metal4 changed. The base layers, Metal5, TopVia1, TopMetal1, TopVia2
 and TopMetal2 are release 1.1's (sign-off `frozen`, 0 changes each).
 
-| Target | Specification | Release 1.2 (run H) | From |
+| Target | Specification | Release 1.2 (release run) | From |
 |---|---|---|---|
 | Clock, setup in func | 120 MHz (8.333 ns) at the slow corner | met, WNS +0.287 ns | sign-off |
 | Hold, both modes | met at the slow and fast corners | met, WNS +0.050 ns at the fast corner | sign-off |
 | Slew, capacitance, fanout | within the kit's limits | met | sign-off |
 | Frozen layout | no cell added, removed, moved or resized; only the changed nets rerouted | 0, 0, 0, 0; 50 nets | sign-off goals |
 | Equivalence | routed netlist equal to the patched RTL | 227 of 227 outputs, 6,395 of 6,395 registers | sign-off `equiv` |
-| New paths | setup and hold at every corner in both modes | STATUS bits 12 to 15 and ID bit 4: setup +0.302 ns, hold +0.213 ns at worst | `make metal-timing` |
+| New paths | setup and hold at every corner in both modes | STATUS bits 12 to 15 and ID bit 4: setup +0.302 ns, hold +0.213 ns at worst | `make metal-timing`, run H |
 | Sweep between samples | 3,584 to 3,750 cycles | 3,588 | bench |
 | Power | no limit | 60.5 mW at the typical corner | sign-off |
 | Static IR drop | at most 3% per rail | VDD 0.113% | sign-off |
-| DRC, LVS | clean | clean, both decks | sign-off |
+| DRC, LVS | clean | clean (main deck with `--release`; both decks in run H) | sign-off |
+| Clock insertion, skew | at most 2.7 ns, at most 0.6 ns | 2.29 ns; 0.25, 0.17, 0.14 ns | `make clock-tree` |
+| Decap | at least 650 pF in every region | 722.4 pF in all 51 tiles | `make decap` |
+| West path, boundary slew | under 150 um, under 0.3 ns | 109.7 um, 0.208 ns at worst | `make west-edge` |
+| Abutment, pair, seam | 195 pins; within 0.25 ns; no marker | 195 of 195; 0.12 ns; none | `make abutment`, `make pair`, `make seam` |
+| Scan | 8 chains flushed | 8 chains of 799 | `make scan-flush` |
 
 Release 1.1 is rebuilt and signed off by the same `make signoff`, from
 `signoff/usbl.toml` and `views/`, before the change is applied. To rebuild
@@ -98,11 +108,13 @@ clean clone and run `make signoff RELEASE=1` from an empty build folder.
 
 Open in release 1.2:
 
-- The release run's result is not yet recorded here.
-- The own checks (pair, abutment, seam, west edge, decap, LEF comparison,
-  clock tree, scan flush, reset) on release 1.2's database run in
-  `make signoff`; in run H they were not run on this mapping's database.
-  They passed on the fourth mapping's database (`runs/release_1_2.rst`).
+- With `--release` the command's DRC runs the kit's main deck only (590
+  rules). Both decks (862 rules) passed with no marker in run H, on a
+  database byte-equal to the release run's; the run of both decks on the
+  release run's own GDS is recorded in `runs/release_1_2.rst`.
+- The release run's GDS and run H's differ only in bytes of the date
+  fields; no XOR of the two was run.
+- Metal density is not checked, as in release 1.1.
 - The mutation survivor in the detector's lost-window logic is release
   1.1's and stays listed.
 
