@@ -420,8 +420,12 @@ was run. Figures of release 1.2 in the release run: setup WNS +0.287432 ns,
 hold WNS +0.05024 ns, wire length 2.692 m, power 60.45 mW, IR drop 0.113%.
 
 With ``--release`` the DRC ran the kit's main deck only (590 rules, no
-marker), since the block has over 10,000 cells. Both decks (862 rules)
-passed with no marker in run H.
+marker), since the block has over 10,000 cells. ``signoff run
+signoff/usbl_eco.toml --only drc``, without ``--release`` and with its own
+``--out``, then ran both decks (862 rules) on the release run's build and
+GDS: ``PASS drc 3 of 3 items passed, 1412 s``, no marker, with 0 shapes of
+the database missing from the GDS. Density was not checked. Both decks had
+also passed in run H.
 
 Own checks on release 1.2's database in the release run:
 

@@ -94,7 +94,7 @@ and TopMetal2 are release 1.1's (sign-off `frozen`, 0 changes each).
 | Sweep between samples | 3,584 to 3,750 cycles | 3,588 | bench |
 | Power | no limit | 60.5 mW at the typical corner | sign-off |
 | Static IR drop | at most 3% per rail | VDD 0.113% | sign-off |
-| DRC, LVS | clean | clean (main deck with `--release`; both decks in run H) | sign-off |
+| DRC, LVS | clean | clean; both decks on the release GDS | sign-off |
 | Clock insertion, skew | at most 2.7 ns, at most 0.6 ns | 2.29 ns; 0.25, 0.17, 0.14 ns | `make clock-tree` |
 | Decap | at least 650 pF in every region | 722.4 pF in all 51 tiles | `make decap` |
 | West path, boundary slew | under 150 um, under 0.3 ns | 109.7 um, 0.208 ns at worst | `make west-edge` |
@@ -109,9 +109,9 @@ clean clone and run `make signoff RELEASE=1` from an empty build folder.
 Open in release 1.2:
 
 - With `--release` the command's DRC runs the kit's main deck only (590
-  rules). Both decks (862 rules) passed with no marker in run H, on a
-  database byte-equal to the release run's; the run of both decks on the
-  release run's own GDS is recorded in `runs/release_1_2.rst`.
+  rules). `signoff run signoff/usbl_eco.toml --only drc` then ran both
+  decks (862 rules) on the release run's GDS and passed with no marker
+  (1,412 s).
 - The release run's GDS and run H's differ only in bytes of the date
   fields; no XOR of the two was run.
 - Metal density is not checked, as in release 1.1.
