@@ -91,8 +91,8 @@ module usbl
 
   // SAMPLE INGRESS
   logic         hold_valid;
-  logic [159:0] hold_data;
-  logic         hold_take;
+  logic [159:0] write_data;
+  logic         hold_issue;
   logic         overrun;
 
   usbl_ingress u_ingress (
@@ -101,9 +101,9 @@ module usbl
     .scan_en        (scan_en),
     .smp_west_valid (smp_west_valid),
     .smp_west_data  (smp_west_data),
-    .hold_take      (hold_take),
+    .hold_issue     (hold_issue),
     .hold_valid     (hold_valid),
-    .hold_data      (hold_data),
+    .write_data     (write_data),
     .overrun        (overrun)
   );
 
@@ -127,7 +127,7 @@ module usbl
   logic [CODES-1:0]         code_armed;
   logic [CODES-1:0][31:0]   code_floor;
   logic [CODES-1:0]         window_open;
-  logic                     bist_active;
+  logic                     bist_status;
 
   // SEQUENCER
   logic [CHANNELS-1:0]       hist_men;
@@ -155,7 +155,7 @@ module usbl
     .rst_n         (rst_int_n),
     .scan_en       (scan_en),
     .hold_valid    (hold_valid),
-    .hold_take     (hold_take),
+    .hold_issue    (hold_issue),
     .run           (run),
     .bist_hold     (bist_hold),
     .seq_idle      (seq_idle),
@@ -217,7 +217,7 @@ module usbl
     .bist_rdata      (bist_rdata),
     .seq_idle        (bist_idle),
     .bist_hold       (bist_hold),
-    .bist_active     (bist_active),
+    .bist_status     (bist_status),
     .mem_block       (mem_block),
     .sram_bist_en    (sram_bist_en),
     .hist_bist_men   (hist_bist_men),
@@ -241,7 +241,7 @@ module usbl
       .ren             (hist_ren[c]),
       .addr            (hist_addr[c]),
       .wr_zero         (hist_wr_zero),
-      .wdata           (hold_data[32*c +: 32]),
+      .wdata           (write_data[32*c +: 32]),
       .sram_bist_en    (sram_bist_en),
       .bist_men        (hist_bist_men[c]),
       .bist_wen        (sram_bist_wen),
@@ -453,7 +453,7 @@ module usbl
     .fill_count      (fill_count),
     .busy_max        (busy_max),
     .sample_count    (sample_count),
-    .bist_active     (bist_active),
+    .bist_status     (bist_status),
     .code_armed      (code_armed),
     .code_floor      (code_floor),
     .window_open     (window_open),

@@ -18,7 +18,7 @@ module usbl_bist
   // SEQUENCER AND STATUS
   input  logic                       seq_idle,
   output logic                       bist_hold,
-  output logic                       bist_active,
+  output logic                       bist_status,
 
   // SRAM TEST PORTS
   output logic                       mem_block,
@@ -125,7 +125,13 @@ module usbl_bist
     end
   end
 
+  logic bist_active;
+
   assign bist_active = (state_q == ACTIVE);
+
+  // STATUS bit 4 stays high through the exit, while loads are still refused, so that a host
+  // that sees it low with bist_en low knows that a load will be carried out.
+  assign bist_status = bist_active | (state_q == EXIT) | ((state_q == ENTER) & ~en_q);
   assign bist_hold = en_q | (state_q != IDLE);
   assign sram_bist_en = select_q & ~mem_block;
 

@@ -35,7 +35,7 @@ module usbl_regs
   input  logic [9:0]             fill_count,
   input  logic [11:0]            busy_max,
   input  logic [31:0]            sample_count,
-  input  logic                   bist_active,
+  input  logic                   bist_status,
   input  logic [CODES-1:0]       code_armed,
   input  logic [CODES-1:0]       window_open,
   input  logic [CODES-1:0][31:0] code_floor,
@@ -275,7 +275,8 @@ module usbl_regs
     case (reg_addr)
       REG_ID: reg_rdata = {16'h05B1, 8'(LANES), REVISION, 2'd0, inst_id};
       REG_CONTROL: reg_rdata = control_word;
-      REG_STATUS: reg_rdata = {16'd0, window_open & code_enable, code_armed, 3'd0, bist_active, clearing, overrun_seen_q, window_full, stopped};
+      REG_STATUS: reg_rdata = {16'd0, window_open & code_enable, code_armed & code_enable, 3'd0, bist_status, clearing,
+                               overrun_seen_q, window_full, stopped};
       REG_FILL: reg_rdata = {22'd0, fill_count};
       REG_BUSY: reg_rdata = {20'd0, busy_max};
       REG_SAMPLES: reg_rdata = sample_count;

@@ -8,7 +8,7 @@ module usbl_sequencer
 
   // HOLD REGISTER
   input  logic                      hold_valid,
-  output logic                      hold_take,
+  output logic                      hold_issue,
 
   // CONTROL AND STATUS
   input  logic                      run,
@@ -63,6 +63,7 @@ module usbl_sequencer
   // ISSUE DECISION
   // Every issue below decides what the SRAM pins carry in the next cycle.
   logic       clear_run;
+  logic       write_q;
   logic [2:0] pass;
   logic       write_now;
   logic       read_now;
@@ -74,7 +75,7 @@ module usbl_sequencer
   logic       issue_read;
   logic       issue_any;
 
-  assign write_now = hold_take;
+  assign write_now = write_q;
   assign read_now = rep_ren;
   assign pass_end = read_now & (rep_addr == LAST_POSITION);
   assign last_read = pass_end & (pass == LAST_PASS);
@@ -83,8 +84,10 @@ module usbl_sequencer
   assign issue_clear = clear_run;
   assign issue_read = sweep_start | (read_now & ~last_read);
 
-  // hold_valid is still high in the write cycle, which must not take the same sample again.
-  assign issue_write = hold_valid & ~bist_hold & ~clear_run & ~write_now & ~issue_read;
+  // The hold register frees when the write is issued, so hold_valid in the write cycle is
+  // already the next sample.
+  assign issue_write = hold_valid & ~bist_hold & ~clear_run & ~issue_read;
+  assign hold_issue = issue_write;
 
   assign issue_any = issue_clear | issue_write | issue_read;
 
@@ -127,9 +130,9 @@ module usbl_sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_take <= 1'b0;
+      write_q <= 1'b0;
     end else begin
-      hold_take <= issue_write;
+      write_q <= issue_write;
     end
   end
 

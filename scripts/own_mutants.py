@@ -24,7 +24,7 @@ TIMEOUT_S = 1800
 Mutant = namedtuple("Mutant", "name change edits")
 
 STATUS_TERM = "window_open & code_enable"
-STATUS_FIELD = "{16'd0, window_open & code_enable, code_armed, 3'd0,"
+STATUS_FIELD = "{16'd0, window_open & code_enable, code_armed & code_enable, 3'd0,"
 ID_FIELD = "REVISION, 2'd0, inst_id}"
 REGS = "rtl/usbl_regs.sv"
 
@@ -43,7 +43,7 @@ MUTANTS = [
     Mutant("codes_1_0_swapped", "codes 1 and 0 swapped",
            [(REGS, STATUS_TERM, "{window_open[3:2], window_open[0], window_open[1]} & code_enable")]),
     Mutant("field_shifted", "field in bits 16 to 13",
-           [(REGS, STATUS_FIELD, "{15'd0, window_open & code_enable, 1'b0, code_armed, 3'd0,")]),
+           [(REGS, STATUS_FIELD, "{15'd0, window_open & code_enable, 1'b0, code_armed & code_enable, 3'd0,")]),
     Mutant("field_reads_armed", "armed flags in place of the window flags",
            [(REGS, STATUS_TERM, "code_armed & code_enable")]),
     Mutant("code_2_stuck_0", "bit 14 stuck at 0",
@@ -137,6 +137,30 @@ MUTANTS += [
            [(LANE, "assign negate_im = ~sign_q;", "assign negate_im = sign_q;")]),
     Mutant("carry_dropped", "negated real term without its carry",
            [(LANE, "assign sum_re = base_re + term_re + ACC_W'(negate_re);", "assign sum_re = base_re + term_re;")]),
+]
+
+# The fourth group undoes or bends the repairs of the hold register, the test access status and the armed flags.
+INGRESS = "rtl/usbl_ingress.sv"
+ACCEPT = "assign accept = smp_west_valid & (~hold_valid | (hold_issue & hold_fresh));"
+STATUS_BIST = "assign bist_status = bist_active | (state_q == EXIT) | ((state_q == ENTER) & ~en_q);"
+MUTANTS += [
+    Mutant("hold_until_free", "a sample that found the sequencer free still blocks the next",
+           [(INGRESS, ACCEPT, "assign accept = smp_west_valid & ~hold_valid;")]),
+    Mutant("hold_passed_on_wait", "a waiting sample passes its place on in its issue cycle",
+           [(INGRESS, ACCEPT, "assign accept = smp_west_valid & (~hold_valid | hold_issue);")]),
+    Mutant("write_data_on_accept", "write data register loaded on every accept",
+           [(INGRESS, ".enable  (hold_issue),", ".enable  (accept),")]),
+    Mutant("write_after_write", "no write issued in a write cycle",
+           [(SEQUENCER, "assign issue_write = hold_valid & ~bist_hold & ~clear_run & ~issue_read;",
+             "assign issue_write = hold_valid & ~bist_hold & ~clear_run & ~write_now & ~issue_read;")]),
+    Mutant("status_active_only", "STATUS bit 4 only while commands are taken",
+           [(BIST, STATUS_BIST, "assign bist_status = bist_active;")]),
+    Mutant("status_exit_only", "STATUS bit 4 without a withdrawn entry",
+           [(BIST, STATUS_BIST, "assign bist_status = bist_active | (state_q == EXIT);")]),
+    Mutant("status_whole_entry", "STATUS bit 4 through the whole entry",
+           [(BIST, STATUS_BIST, "assign bist_status = bist_active | (state_q == EXIT) | (state_q == ENTER);")]),
+    Mutant("armed_unmasked", "armed flags not ANDed with the enables",
+           [(REGS, "code_armed & code_enable, 3'd0,", "code_armed, 3'd0,")]),
 ]
 
 CLEAN = Mutant("none", "the sources as they are", [])
