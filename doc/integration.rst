@@ -288,8 +288,9 @@ take ``scan_en`` as their test enable, so every gated register shifts.
 Samples and chain
 -----------------
 
-Samples come one every 3,750 cycles at 32 kS/s. The sequencer accepts the
-next sample 3,585 cycles after a write, so samples closer than that overrun.
+Samples come one every 3,750 cycles at 32 kS/s. The sequencer takes the next
+sample 3,585 cycles after a write. One sample can wait in the hold register
+meanwhile, so a steady stream of samples closer than that overruns.
 
 The host's rules for the chain are:
 
@@ -302,7 +303,8 @@ The host's rules for the chain are:
   and counted.
 - Leave idle cycles on the chain. Reports and read responses are inserted only
   between packets when the passing queue is empty, and the queue empties only
-  in cycles with no input word. A chain that never idles delays the reports.
+  in cycles with no passing input word (idle, or a word that the instance
+  removes). A chain that never idles delays the reports.
 - Load replicas only while the sequencer is stopped (clear ``run`` and wait
   for STATUS bit 0) and test access is off. Loads at other times are
   discarded and counted.

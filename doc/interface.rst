@@ -121,13 +121,16 @@ exactly 2 cycles later, in reset too, and carry no reset themselves. Bits of
 ``smp_in_data`` are passed on while ``smp_in_valid`` is low as well.
 
 Outside reset, every valid sample is stored. Sample numbers count the samples
-stored since the end of reset, from 0, and wrap at 2^32.
+stored since the end of reset, from 0, and wrap at 2^32. A sample is counted
+when it is written to the history.
 
 Sequencer
 ---------
 
 After reset ends, the sequencer writes zeros to all 512 entries of every
-history bank, one entry a cycle (512 cycles). Then it waits for samples.
+history bank, one entry a cycle (512 cycles). Then it waits for samples. A
+sample held over the clear is written 515 cycles after ``rst_n`` is first high
+at the pins.
 
 A stored sample is written into the five history banks in one cycle at the
 write pointer W, which then holds the newest sample. W is 0 for the first
@@ -215,17 +218,23 @@ of code k, in that order:
    one and stops at 256.
 
 Disabling a code returns it to unseeded, clears its update count and closes an
-open window without a report.
+open window without a report. The report of a window that closed before the
+disable is still sent. FLOOR k keeps its value while the code is disabled,
+until the next seed.
 
 A crossing opens the code's window, if it is not open, at the sample whose
 sweep gave the crossing. The window covers that sweep and the next W - 1
-sweeps, where W is 1 to 64 (CODE_CFG k bits 13 to 8 hold W - 1).
-Inside the window the largest S of the code over all bins is the peak (the
-first one on ties), and the peak keeps its bin, its sample number, its S, and
-the five channels' Re_s and Im_s, unsaturated. Crossings inside an open window
-only compete for the peak. The window closes at the end of its last sweep,
-and the code's report is then formed. A window that is open when the
-sequencer stops waits for the sweeps that follow the next start.
+sweeps, where W is 1 to 64 (CODE_CFG k bits 13 to 8 hold W - 1). W is taken
+when the window opens, so a CODE_CFG write changes only the windows that open
+after it. Inside the window the largest S of the code over all bins is the peak
+(the first one on ties), and the peak keeps its bin, its sample number, its S,
+and the five channels' Re_s and Im_s, unsaturated. The peak search starts with
+the crossing result, and earlier results of that sweep do not compete.
+Crossings inside an open window only compete for the peak. The window closes at
+the end of its last sweep, and the code's report is then formed. The bearing
+uses RATIO as it stands when the report is formed, up to 400 cycles after its
+window closes. A window that is open when the sequencer stops waits for the
+sweeps that follow the next start.
 
 Phase and bearing
 -----------------
@@ -244,6 +253,10 @@ bit for bit:
 
 The constants A_i = round(atan(2^-i) x 65,536 / 2 pi) are 8192, 4836, 2555,
 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1 and 0.
+
+Because the CORDIC takes Re_s and Im_s unscaled, its error against the exact
+angle grows as the magnitude of (Re_s, Im_s) falls. It is about 4 units above
+a magnitude of 10,000, 40 at 1,000 and 210 at 100.
 
 Channel 0 is the reference element. Channels 1 and 2 are the short and long
 baselines on X, and 3 and 4 those on Y. The short difference ds and the long
@@ -273,7 +286,7 @@ The first word of a packet is its header.
    * - 31 to 28
      - type
    * - 27
-     - broadcast
+     - broadcast, 0 in reports and responses
    * - 25, 24
      - instance: the target of a write, read or load, the source of a report
        or response
@@ -331,34 +344,40 @@ the chain, a broadcast one is acted on and passed on. Every other packet
 passed on unchanged and in order.
 
 A packet that an instance acts on is malformed when its ``last`` does not come
-exactly on the word that its length gives (a cycle with valid low counts as
-the end), when its length does not suit its type, or when a load would pass
-position 511. A malformed packet is counted in ERRORS bits 7 to 0. A
-malformed write or read does nothing. Positions of a malformed load that
-arrived before the fault stay written. Malformed packets are removed or
-passed on by their address like any other.
+exactly on the word that its length gives (a cycle with valid low counts as the
+end), when its length does not suit its type, or when a load would pass
+position 511. A malformed packet is counted in ERRORS bits 7 to 0. A malformed
+write or read does nothing. Positions of a malformed load that arrived before
+the fault stay written. A fault of length or position is found at the header,
+so such a load writes nothing. The word on which a fault of ``last`` shows is
+not written. Malformed packets are removed or passed on by their address like
+any other.
 
 A load writes the code's 16 bits of the replica words at the first position
 and the ones after it. It is carried out only while the sequencer is stopped
 and test access is neither requested nor active. Otherwise the whole load is
-discarded and counted in ERRORS bits 15 to 8.
+discarded and counted in ERRORS bits 15 to 8. A malformed load that is also
+refused counts in both fields, unless its header shows the fault, which counts
+as malformed only.
 
 A read is answered by a response, which carries the register's value at the
 cycle in which the read's header arrived. An instance keeps up to 4 responses
-waiting. A read that finds 4 waiting is discarded and counted in ERRORS bits
+waiting. A read whose header reaches the west pins in cycle h finds waiting
+every earlier response whose header reaches the east pins in cycle h + 2 or
+later. A read that finds 4 waiting is discarded and counted in ERRORS bits
 31 to 24. Writes and reads take effect in chain order, so a read after a write
 to the same address returns the written value.
 
 Insertion
 ~~~~~~~~~
 
-An instance inserts its own packets (responses first, in order, then reports
-in order of code) only between packets of the passing traffic, and only when
-its passing queue is empty. Passing words that arrive while it inserts wait in
-a 16-word queue, which empties in later cycles with no input word. Inserted
-packets and passing packets never interleave, and each packet leaves as
-consecutive words. With nothing inserted, a word leaves the east edge 2
-cycles after it entered the west edge.
+An instance inserts its own packets (responses first, in order, then reports in
+order of code) only between packets of the passing traffic, and only when its
+passing queue is empty. Passing words that arrive while it inserts wait in a
+16-word queue, which empties in later cycles with no passing input word (idle,
+or a word that the instance removes). Inserted packets and passing packets
+never interleave, and each packet leaves as consecutive words. With nothing
+inserted, a word leaves the east edge 2 cycles after it entered the west edge.
 
 Each code has one report slot. A report that is formed while its code's
 previous report still waits is discarded and counted in ERRORS bits 23 to 16.
@@ -424,7 +443,8 @@ that meets a counter's own increment in the same cycle wins.
    * - 0x03
      - FILL
      - RW
-     - 9 to 0: samples written since the clear, at most 512
+     - 9 to 0: samples written since the clear, at most 512. A write above
+       512 stores 512.
      - 0
    * - 0x04
      - BUSY
@@ -546,14 +566,20 @@ change of the SRAMs' test select, and
 STATUS bit 4 reads 1 from the first cycle in which test accesses are carried
 out. A ``bist_read`` or ``bist_write`` is carried out only while test access
 is active, and is ignored otherwise. Lowering ``bist_en`` ends test access in
-the same way, after which the sequencer resumes.
+the same way, after which the sequencer resumes. A sample held over test
+access is written 7 cycles after ``bist_en`` is first low at the pins. A
+command in the cycle in which ``bist_en`` is first sampled low is still
+carried out, and later ones are ignored.
 
 A write stores ``bist_wdata`` at ``bist_addr`` of the memory that ``bist_sel``
 names (for the replica, only the half that it names). A read returns the word
 on ``bist_rdata`` from the fourth rising edge after the edge at which
-``bist_read`` was sampled high, and ``bist_rdata`` holds it until the next
-read returns. While scan shift is enabled, and in the first cycle after it
-ends, no SRAM is enabled and test select is low.
+``bist_read`` was sampled high, and ``bist_rdata`` holds it until the next read
+returns or the internal reset clears it to 0. A read in flight when the
+internal reset begins returns nothing. A ``bist_write`` and a ``bist_read`` in
+one cycle are carried out as the write. ``bist_sel`` 7 names no memory, so a
+write to it does nothing and a read returns 0. While scan shift is enabled, and
+in the first cycle after it ends, no SRAM is enabled and test select is low.
 
 Reset
 -----
@@ -561,9 +587,10 @@ Reset
 ``rst_n`` is retimed by two flip-flops, so the internal reset follows the port
 by 2 cycles on both edges. While ``scan_en`` is high, the internal reset is
 held inactive. The internal reset clears the sequencer, the lanes, the
-detector, the registers, the decoder and the BIST control. While it is
-asserted, no sample is stored, no packet is acted on, no report or response is
-formed, and ``bist_*`` commands are ignored.
+detector, the registers, the decoder and the BIST control, and discards the
+reports and responses that wait. While it is asserted, no sample is stored, no
+packet is acted on, no report or response is formed, and ``bist_*`` commands
+are ignored.
 
 The sample pass-through never stops. The chain switch (packet tracking,
 removal, insertion and the passing queue) is not cut by a reset in mid-packet:
@@ -580,9 +607,11 @@ instance sees an idle chain, the reset must last at least 36n cycles (144 for
 four).
 
 After reset ends, an instance acts on packets whose header follows a word with
-``last`` or a cycle with valid low. A packet already in flight when the reset
-ends is passed on. On an idle chain, the first packet after reset therefore
-takes effect.
+``last`` or a cycle with valid low. With ``rst_n`` first high at the pins in
+cycle x, packets whose header reaches the west pins in cycle x + 1 or later,
+and samples from cycle x + 1, are taken. Earlier ones are passed on or
+dropped. A packet already in flight when the reset ends is passed on. On an
+idle chain, the first packet after reset therefore takes effect.
 
 Meeting requests
 ----------------
