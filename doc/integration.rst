@@ -306,8 +306,8 @@ The host's rules for the chain are:
   in cycles with no passing input word (idle, or a word that the instance
   removes). A chain that never idles delays the reports.
 - Load replicas only while the sequencer is stopped (clear ``run`` and wait
-  for STATUS bit 0) and test access is off. Loads at other times are
-  discarded and counted.
+  for STATUS bit 0) and test access has ended (``bist_en`` low and STATUS
+  bit 4 reading 0). Loads at other times are discarded and counted.
 
 SRAM test
 ---------
@@ -320,8 +320,9 @@ The SRAMs are tested through the ``bist_*`` pins on the south edge.
 4. Issue ``bist_write`` and ``bist_read`` with ``bist_sel``, ``bist_addr``
    and ``bist_wdata``. Read data appears on ``bist_rdata`` from the fourth
    rising edge after the edge that sampled ``bist_read``.
-5. Lower ``bist_en``. The sequencer resumes after the exit, and ``run`` can
-   be set again.
+5. Lower ``bist_en`` and wait for STATUS bit 4 to read 0. Loads sent before
+   that are discarded and counted. The sequencer resumes after the exit, and
+   ``run`` can be set again.
 
 Test access only begins when the sequencer is idle and no replica load is in
 progress, so it works without step 1 as well, but then the wait in step 3 can

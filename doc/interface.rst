@@ -156,7 +156,9 @@ the cycle in which the accumulators take the last position of its last pass
 or since BUSY was last written.
 
 A sample at the west pins in cycle t is written in cycle t + 3 when the
-sequencer is free. A held sample is written in the cycle after the last read
+sequencer is free. Such a sample does not wait, so the next one may follow in
+cycle t + 1. While stopped, that one is written in cycle t + 4, and while
+running it waits in the hold register for the first one's sweep. A held sample is written in the cycle after the last read
 address of a sweep, 3,585 cycles after the previous write. A new sample that
 reaches the west pins in the cycle before that write takes the freed place in
 the hold register without an overrun. A steady stream of samples at least
@@ -218,7 +220,8 @@ of code k, in that order:
    one and stops at 256.
 
 Disabling a code returns it to unseeded, clears its update count and closes an
-open window without a report. The report of a window that closed before the
+open window without a report. Its armed and window bits in STATUS read 0 from
+the first read after the CONTROL write. The report of a window that closed before the
 disable is still sent. FLOOR k keeps its value while the code is disabled,
 until the next seed.
 
@@ -354,9 +357,10 @@ not written. Malformed packets are removed or passed on by their address like
 any other.
 
 A load writes the code's 16 bits of the replica words at the first position
-and the ones after it. It is carried out only while the sequencer is stopped
-and test access is neither requested nor active. Otherwise the whole load is
-discarded and counted in ERRORS bits 15 to 8. A malformed load that is also
+and the ones after it. It is carried out only if, in the cycle of its header,
+``bist_en`` is low and a STATUS read would show the sequencer stopped (bit 0)
+and test access ended (bit 4 low). Otherwise the whole load is discarded and
+counted in ERRORS bits 15 to 8. A malformed load that is also
 refused counts in both fields, unless its header shows the fault, which counts
 as malformed only.
 
@@ -437,8 +441,8 @@ that meets a counter's own increment in the same cycle wins.
      - STATUS
      - RO, bit 2 cleared by writing OVERRUNS
      - 0: stopped, 1: window full, 2: overrun seen, 3: clear in progress,
-       4: BIST active, 11 to 8: codes armed, 15 to 12: windows open (0 in
-       releases 1.0 and 1.1)
+       4: test access active or ending, 11 to 8: enabled codes armed,
+       15 to 12: windows open (0 in releases 1.0 and 1.1)
      -
    * - 0x03
      - FILL
@@ -564,7 +568,9 @@ nothing new, so a sample that arrives waits in the hold register. Entry and
 exit each hold every memory enable low for two cycles on each side of the
 change of the SRAMs' test select, and
 STATUS bit 4 reads 1 from the first cycle in which test accesses are carried
-out. A ``bist_read`` or ``bist_write`` is carried out only while test access
+out, and through the exit until loads are carried out again. A host therefore
+waits for it to read 0 with ``bist_en`` low before a load. If ``bist_en`` falls
+during the entry, bit 4 reads 1 from then until the exit ends. A ``bist_read`` or ``bist_write`` is carried out only while test access
 is active, and is ignored otherwise. Lowering ``bist_en`` ends test access in
 the same way, after which the sequencer resumes. A sample held over test
 access is written 7 cycles after ``bist_en`` is first low at the pins. A
@@ -625,7 +631,8 @@ Meeting requests
      - held, and written when the sequencer is free; a second one is an overrun
    * - sample while test access is pending or active
      - held, and written after the exit; a second one is an overrun
-   * - load while running, or while test access is requested or active
+   * - load while running, or while test access is requested, active or
+       ending
      - discarded and counted, the replica is unchanged
    * - ``bist_en`` raised during a load
      - takes effect when the load ends

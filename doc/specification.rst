@@ -34,7 +34,8 @@ Units and pipeline
        (sample bus and chain), 2 cycles of sample latency
    * - sample ingress
      - ``usbl_ingress``
-     - one-sample hold register (160 bits), history write request, overrun
+     - one-sample hold register and write data register (160 bits each),
+       history write request, overrun
        detection
    * - sequencer
      - ``usbl_sequencer``
@@ -298,7 +299,8 @@ The BIST unit meets this as follows:
 
 - A change of ``bist_en`` takes effect only when the sequencer is idle and
   no replica load is in progress. Loads are refused while test access is
-  requested, because a load can write up to 256 words after it is accepted.
+  requested, because a load can write up to 256 words after it is accepted,
+  and through the exit, which STATUS bit 4 covers.
 - All memory enables are held low for two cycles on each side of the
   A_BIST_EN edge, and ``bist_read`` and ``bist_write`` are ignored until the
   change is complete.
@@ -821,15 +823,18 @@ word and the register values with the model. It has 12 runs.
        limit
    * - ``test=regs``
      - reset values, access rules, counters, RATIO clamp, replica loads while
-       stopped, while running and during test access
+       stopped, while running and during test access; then samples in
+       consecutive cycles, stopped and running, and their history words
    * - ``test=reset``
      - reset alone, in mid-packet and in mid-insertion, switch clear, access in
        the first cycle after reset
    * - ``test=bist``
      - entry and exit during a sweep, read latency, writes per select, sample
-       held during test access
+       held during test access; then a STATUS read and a load in each cycle
+       after ``bist_en`` falls, and after a one-cycle ``bist_en``
    * - ``test=status``
-     - window flags in STATUS at each edge of a window, revision in ID
+     - window flags in STATUS at each edge of a window, revision in ID; then
+       the armed flags in the cycles after each disable
 
 The workload run prints ``FIGURE sweep_cycles N``, the largest busy time seen
 (BUSY). Sign-off reads it as ``bench_sweep_cycles``, which must lie between
@@ -845,13 +850,19 @@ and reads each edge of the flags in consecutive cycles: the opening of every
 code, the end of the closing sweep, the cycle right after a CONTROL write
 that disables a code, and a stop and restart with the 64-sweep window open.
 Its reports are checked word for word. The bench is fixed at release 1.2's
-version for release 1.3, so a power change that moves any cycle fails it.
+version for release 1.3, so a power change that moves any cycle fails it,
+except for the runs file. The command allows twelve runs, so the scenes for
+the repairs of release 1.3 follow the runs whose behaviour they change:
+consecutive samples after ``test=regs``, the test access exit after
+``test=bist`` and the armed flags after a disable after ``test=status``. Each
+of them failed on the RTL before its repair.
 
 ``make own-mutants`` applies chosen mutants to fresh copies of the sources and
 requires a failing run for each, with the unchanged copy passing. They cover
 the STATUS field and ID revision of release 1.2, and for release 1.3 every new
-clock gate stopped, opened a cycle late or missing a term of its enable, and
-the lanes' shared sums corrupted. ``tests/slice_tb.sv`` runs beside the bench
+clock gate stopped, opened a cycle late or missing a term of its enable, the
+lanes' shared sums corrupted, and the repairs of the hold register, STATUS
+bit 4 and the armed flags undone or bent. ``tests/slice_tb.sv`` runs beside the bench
 on each copy. It drives one slice with full-scale samples, where I + Q and
 I - Q need 17 bits, and compares each pass's results with the correlation
 sums. A mutant that only holds a clock gate open changes no output. The
