@@ -213,9 +213,22 @@ Release 1.3
 -----------
 
 Release 1.3 drops in for release 1.2. It is a base-layer respin with release
-1.2's outline, pins, pin order, LEF footprint, boundary budgets and function,
-cycle for cycle, so the chip's floorplan, timing budgets and software stay as
-they are. ID still reads revision 1, which describes the register map.
+1.2's outline, pins, pin order, LEF footprint and boundary budgets, so the
+chip's floorplan and timing budgets stay as they are. Its function is release
+1.2's, cycle for cycle, except for three repairs at the ports:
+
+- A sample in the cycle after a sample that found the sequencer free is
+  written one cycle after it while stopped, and waits in the hold register
+  while running. Release 1.2 dropped it and counted an overrun.
+- STATUS bit 4 stays 1 through the test access exit, until loads are carried
+  out again. Release 1.2 cleared it at the start of the exit and still
+  refused loads for four more cycles.
+- The armed bit of a code that a CONTROL write disables reads 0 from the
+  first STATUS read after the write, one cycle earlier than in release 1.2.
+
+Software written for release 1.2 works unchanged. A host that loads a
+replica right after it sees STATUS bit 4 fall no longer loses the load. ID
+still reads revision 1, which describes the register map.
 
 Its power is lower: 58.6 mW per instance at the typical corner in the
 workload's steady samples, 234.5 mW for four instances, against 66.1 mW and
@@ -277,6 +290,16 @@ database. Shift runs in the ``shift`` mode:
   gates are timed
 - ``rst_n`` held high, because the internal reset is held inactive while
   ``scan_en`` is high, and the retiming flops follow the pin in capture
+
+The ``func`` mode holds ``scan_en`` at 0, so the Liberty models take their
+``scan_en`` setup and hold arcs from the ``shift`` mode, with the block's
+5% derates folded in as for every input. The first line of each model says
+which mode each set of arcs comes from. In functional timing, hold
+``scan_en`` at 0 by case analysis, and in shift timing use the same models
+with the 40 ns clock. The ``scan_in`` arcs come from the ``func`` mode, in
+which the scan multiplexers still pass them. The chip's ``scan_en`` and
+``scan_in`` trees are timed against these arcs, since they drive every
+instance from the chip and no neighbour does.
 
 Three of the 6,395 flops are kept out of the chains. The two reset retiming
 flops (``u_reset.retime_q``) follow ``rst_n`` in capture, which the tester
@@ -344,8 +367,10 @@ Hand-off views
    * - GDS
      - full layout, SRAMs included
    * - Liberty
-     - timing models at slow, typical and fast corners, each written in a
-       session of its own from an SDC without a driving cell on ``clk``
+     - timing models at slow, typical and fast corners, each corner and
+       mode written in a session of its own from an SDC without a driving
+       cell on ``clk``. Every arc is of the ``func`` mode, except the setup
+       and hold arcs on ``scan_en``, which are of the ``shift`` mode
    * - netlists
      - Verilog with scan inserted, without supply pins for simulation and
        with them for the chip's LVS (only fill cells are left out)

@@ -26,6 +26,7 @@ if {[llength $ports] == 0} {
 }
 
 set links {}
+set scan_nets {}
 set top_ports {}
 set declarations {}
 set west_connections {}
@@ -54,6 +55,15 @@ foreach port $ports {
     lappend west_connections ".$name\(link_${bus}_in_$field\)"
     lappend east_connections ".$name\($name\)"
   } elseif {$direction eq "input"} {
+    if {$name in {scan_en scan_in}} {
+      if {[regexp {\[(\d+):(\d+)\]} $range -> high low]} {
+        for {set bit $low} {$bit <= $high} {incr bit} {
+          lappend scan_nets $name\[$bit\]
+        }
+      } else {
+        lappend scan_nets $name
+      }
+    }
     lappend top_ports $name
     lappend declarations "  input $range $name;"
     lappend west_connections ".$name\($name\)"
@@ -83,7 +93,7 @@ close $top
 # BOUNDARY PARASITICS
 # read_spef -path keeps only the half of a boundary net that holds its driver, and drops the clock pin's
 # net. Those nets are written again as top-level nets, with both halves joined where the pins abut, and
-# read after the instances' files.
+# read after the instances' files. A top port is its own junction.
 proc read_port_nets {spef ports} {
   set wanted {}
   foreach port $ports {
@@ -211,7 +221,7 @@ proc write_boundary_spef {file header nets tops} {
   foreach {top halves} $tops {
     set total 0.0
     set parts {}
-    set junction [expr {[string match clk* $top] ? $top : "$top:0"}]
+    set junction [expr {[string match link_* $top] ? "$top:0" : $top}]
     foreach {instance port offset} $halves {
       lassign [dict get $nets $port] value lines
       set total [expr {$total + $value}]
@@ -222,22 +232,38 @@ proc write_boundary_spef {file header nets tops} {
   close $channel
 }
 
+# The shift runs also join the scan inputs, which both instances share.
+if {[llength $scan_nets] == 0} {
+  error "no scan_en or scan_in port found in $views/usbl.v"
+}
 foreach corner $corners {
   check_corner $corner
-  set ports [concat clk $links]
+  set ports [concat clk $links $scan_nets]
   lassign [read_port_nets $views/usbl_$corner.spef $ports] header nets
   set tops [list clk [list u_west clk 1 u_east clk 1000001]]
   set skew_tops [list clk [list u_west clk 1] clk_east [list u_east clk 1]]
   foreach {west east} $links {
     lappend tops link_$east [list u_west $west 1 u_east $east 1000001]
   }
+  set scan_tops {}
+  foreach net $scan_nets {
+    lappend scan_tops $net [list u_west $net 1 u_east $net 1000001]
+  }
   write_boundary_spef $work/${corner}_boundary.spef $header $nets $tops
   write_boundary_spef $work/${corner}_boundary_skew.spef $header $nets [concat $skew_tops [lrange $tops 2 end]]
+  write_boundary_spef $work/${corner}_shift_boundary.spef $header $nets [concat $tops $scan_tops]
+  write_boundary_spef $work/${corner}_shift_boundary_skew.spef $header $nets [concat $skew_tops [lrange $tops 2 end] $scan_tops]
 }
 
 # TIMING RUNS
-# One corner and one netlist a session: the models, both netlists flat with their parasitics, and the
-# flat netlists again with the neighbour skew.
+# One corner, one mode and one netlist a session: the models, both netlists flat with their parasitics, and
+# the flat netlists again with the neighbour skew. The func runs time the paths across the abutment with
+# scan_en at 0. The shift runs time scan_en and scan_in into both instances, the flat one first because it
+# measures the clock arrival that places the inputs.
+proc run_name {corner mode run} {
+  return ${corner}_[expr {$mode eq "shift" ? "shift_" : ""}]$run
+}
+
 set ::env(VIEWS_OUT) $views
 set ::env(PAIR_OUT) $work
 set ::env(PAIR_SKEW) $skew
@@ -245,14 +271,26 @@ foreach corner $corners {
   check_corner $corner
   set ::env(CORNER) $corner
   set ::env(PAIR_LIBERTY) $views/usbl_$corner.lib
-  foreach run {model flat skew} {
+  file delete $work/${corner}_shift_latency.txt
+  foreach {mode run} {func model func flat func skew shift flat shift model shift skew} {
+    set name [run_name $corner $mode $run]
+    set ::env(PAIR_MODE) $mode
     set ::env(PAIR_RUN) $run
-    file delete $work/${corner}_$run.txt
-    set start [clock seconds]
-    if {[catch {exec sta -no_init -no_splash -threads 4 -exit scripts/pair_run.tcl >& $work/${corner}_$run.log} message]} {
-      lappend failures "$corner $run run failed: $message (see $work/${corner}_$run.log)"
+    file delete $work/$name.txt
+    if {$mode eq "shift" && $run ne "flat"} {
+      if {![file exists $work/${corner}_shift_latency.txt]} {
+        lappend failures "$corner shift $run run skipped: the flat run measured no clock arrival"
+        continue
+      }
+      set channel [open $work/${corner}_shift_latency.txt]
+      set ::env(PAIR_LATENCY) [string trim [read $channel]]
+      close $channel
     }
-    puts "RUN $corner $run: [expr {[clock seconds] - $start}] s, log $work/${corner}_$run.log"
+    set start [clock seconds]
+    if {[catch {exec sta -no_init -no_splash -threads 4 -exit scripts/pair_run.tcl >& $work/$name.log} message]} {
+      lappend failures "$corner $mode $run run failed: $message (see $work/$name.log)"
+    }
+    puts "RUN $corner $mode $run: [expr {[clock seconds] - $start}] s, log $work/$name.log"
   }
 }
 
@@ -277,80 +315,89 @@ proc number {value} {
   return [string is double -strict $value]
 }
 
+# func: the u_east end of every link. shift: scan_en and each scan_in bit at both instances.
+set expected [dict create func [expr {[llength $links] / 2}] shift [expr {2 * [llength $scan_nets]}]]
 set summary {}
-foreach corner $corners {
-  set model [read_results $work/${corner}_model.txt]
-  set flat [dict merge [read_results $work/${corner}_flat.txt] [read_results $work/${corner}_skew.txt]]
-  if {![dict exists $model base] || ![dict exists $flat base] || ![dict exists $flat late] || ![dict exists $flat early]} {
-    lappend failures "$corner: no results from one of the runs"
-    continue
-  }
-
-  set report [open $work/pair_$corner.txt w]
-  puts $report [format "%-22s %9s %9s %7s %9s %9s %7s %9s %9s %9s %9s  %s" \
-    pin setup_lib setup_flat diff hold_lib hold_flat diff setup_late hold_late setup_early hold_early flat_endpoints]
-  set paths 0
-  set worst_setup_diff 0.0
-  set worst_hold_diff 0.0
-  set worst {}
-  foreach pin [lsort -dictionary [dict keys [dict get $model base]]] {
-    lassign [dict get $model base $pin] setup_model hold_model
-    set row [list $setup_model $hold_model]
-    foreach label {base late early} {
-      if {[dict exists $flat $label $pin]} {
-        lassign [dict get $flat $label $pin] setup hold setup_end hold_end
-      } else {
-        lassign {none none none none} setup hold setup_end hold_end
-      }
-      lappend row $setup $hold
-      if {$label eq "base"} {
-        set ends "$setup_end $hold_end"
-      }
-    }
-    lassign $row setup_model hold_model setup_flat hold_flat setup_late hold_late setup_early hold_early
-    set numbers 1
-    foreach value $row {
-      if {![number $value]} {
-        set numbers 0
-      }
-    }
-    if {!$numbers} {
-      lappend failures "$corner $pin: no path in one of the runs"
-      puts $report [format "%-22s %s" $pin "no path: $row"]
+foreach mode {func shift} {
+  foreach corner $corners {
+    set model [read_results $work/[run_name $corner $mode model].txt]
+    set flat [dict merge [read_results $work/[run_name $corner $mode flat].txt] [read_results $work/[run_name $corner $mode skew].txt]]
+    if {![dict exists $model base] || ![dict exists $flat base] || ![dict exists $flat late] || ![dict exists $flat early]} {
+      lappend failures "$corner $mode: no results from one of the runs"
       continue
     }
-    incr paths
 
-    set setup_diff [expr {$setup_model - $setup_flat}]
-    set hold_diff [expr {$hold_model - $hold_flat}]
-    set worst_setup_diff [expr {abs($setup_diff) > abs($worst_setup_diff) ? $setup_diff : $worst_setup_diff}]
-    set worst_hold_diff [expr {abs($hold_diff) > abs($worst_hold_diff) ? $hold_diff : $worst_hold_diff}]
-    foreach {name value} [list setup_flat $setup_flat hold_flat $hold_flat setup_late $setup_late \
-                               hold_late $hold_late setup_early $setup_early hold_early $hold_early] {
-      if {![dict exists $worst $name] || $value < [dict get $worst $name]} {
-        dict set worst $name $value
+    set report [open $work/pair_$corner[expr {$mode eq "shift" ? "_shift" : ""}].txt w]
+    puts $report [format "%-22s %9s %9s %7s %9s %9s %7s %9s %9s %9s %9s  %s" \
+      pin setup_lib setup_flat diff hold_lib hold_flat diff setup_late hold_late setup_early hold_early flat_endpoints]
+    set paths 0
+    set worst_setup_diff 0.0
+    set worst_hold_diff 0.0
+    set worst {}
+    foreach pin [lsort -dictionary [dict keys [dict get $model base]]] {
+      lassign [dict get $model base $pin] setup_model hold_model
+      set row [list $setup_model $hold_model]
+      foreach label {base late early} {
+        if {[dict exists $flat $label $pin]} {
+          lassign [dict get $flat $label $pin] setup hold setup_end hold_end
+        } else {
+          lassign {none none none none} setup hold setup_end hold_end
+        }
+        lappend row $setup $hold
+        if {$label eq "base"} {
+          set ends "$setup_end $hold_end"
+        }
       }
-    }
-    if {abs($setup_diff) > $limit || abs($hold_diff) > $limit} {
-      lappend failures [format "%s %s: model and flat differ by %.3f ns (setup) and %.3f ns (hold)" $corner $pin $setup_diff $hold_diff]
-    }
-    foreach name {setup_flat hold_flat setup_late hold_late setup_early hold_early} value [lrange $row 2 end] {
-      if {$value <= 0} {
-        lappend failures [format "%s %s: flat %s slack %.3f ns" $corner $pin $name $value]
+      lassign $row setup_model hold_model setup_flat hold_flat setup_late hold_late setup_early hold_early
+      set numbers 1
+      foreach value $row {
+        if {![number $value]} {
+          set numbers 0
+        }
       }
+      if {!$numbers} {
+        lappend failures "$corner $mode $pin: no path in one of the runs"
+        puts $report [format "%-22s %s" $pin "no path: $row"]
+        continue
+      }
+      incr paths
+
+      set setup_diff [expr {$setup_model - $setup_flat}]
+      set hold_diff [expr {$hold_model - $hold_flat}]
+      set worst_setup_diff [expr {abs($setup_diff) > abs($worst_setup_diff) ? $setup_diff : $worst_setup_diff}]
+      set worst_hold_diff [expr {abs($hold_diff) > abs($worst_hold_diff) ? $hold_diff : $worst_hold_diff}]
+      foreach {name value} [list setup_flat $setup_flat hold_flat $hold_flat setup_late $setup_late \
+                                 hold_late $hold_late setup_early $setup_early hold_early $hold_early] {
+        if {![dict exists $worst $name] || $value < [dict get $worst $name]} {
+          dict set worst $name $value
+        }
+      }
+      if {abs($setup_diff) > $limit || abs($hold_diff) > $limit} {
+        lappend failures [format "%s %s %s: model and flat differ by %.3f ns (setup) and %.3f ns (hold)" $corner $mode $pin $setup_diff $hold_diff]
+      }
+      # The scan inputs come from the chip to both instances, so the neighbour skew is the chip's scan tree
+      # budget, not the block's. The shift runs judge them without it and report the skewed slack only.
+      foreach name {setup_flat hold_flat setup_late hold_late setup_early hold_early} value [lrange $row 2 end] {
+        if {$mode eq "shift" && $name ni {setup_flat hold_flat}} {
+          continue
+        }
+        if {$value <= 0} {
+          lappend failures [format "%s %s %s: flat %s slack %.3f ns" $corner $mode $pin $name $value]
+        }
+      }
+      puts $report [format "%-22s %9.3f %9.3f %7.3f %9.3f %9.3f %7.3f %9.3f %9.3f %9.3f %9.3f  %s" \
+        $pin $setup_model $setup_flat $setup_diff $hold_model $hold_flat $hold_diff \
+        $setup_late $hold_late $setup_early $hold_early $ends]
     }
-    puts $report [format "%-22s %9.3f %9.3f %7.3f %9.3f %9.3f %7.3f %9.3f %9.3f %9.3f %9.3f  %s" \
-      $pin $setup_model $setup_flat $setup_diff $hold_model $hold_flat $hold_diff \
-      $setup_late $hold_late $setup_early $hold_early $ends]
+    close $report
+    if {$paths != [dict get $expected $mode]} {
+      lappend failures "$corner $mode: $paths boundary paths timed, expected [dict get $expected $mode]"
+    }
+    if {$paths == 0} {
+      continue
+    }
+    lappend summary [list $mode $corner $paths $worst_setup_diff $worst_hold_diff {*}[lmap name {setup_flat hold_flat setup_late hold_late setup_early hold_early} {dict get $worst $name}]]
   }
-  close $report
-  if {$paths != [llength $links] / 2} {
-    lappend failures "$corner: $paths boundary paths timed, expected [expr {[llength $links] / 2}]"
-  }
-  if {$paths == 0} {
-    continue
-  }
-  lappend summary [list $corner $paths $worst_setup_diff $worst_hold_diff {*}[lmap name {setup_flat hold_flat setup_late hold_late setup_early hold_early} {dict get $worst $name}]]
 }
 
 # RESULT
@@ -359,14 +406,24 @@ puts ""
 puts "Parasitics: $::parasitics_source"
 puts "Clock: [expr {$::clock_tree_built ? "propagated" : "IDEAL (no clock tree)"}]"
 puts "Neighbour skew: source latency of +$skew ns (late) and -$skew ns (early) on clk_east, the clock port of u_east"
-puts "Limit: |model - flat| <= $limit ns, flat slack > 0 at both skews"
-puts ""
-puts [format "%-16s %5s %10s %10s %10s %10s %10s %10s %10s %10s" \
-  corner paths setup_diff hold_diff setup_flat hold_flat setup_late hold_late setup_early hold_early]
-foreach row $summary {
-  puts [format "%-16s %5d %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f" {*}$row]
+puts "Limit: |model - flat| <= $limit ns, flat slack > 0, and in func also at both skews"
+puts "func: 8.333 ns, scan_en at 0, paths from u_west to u_east"
+puts "shift: 40 ns, scan_en free, scan_en and scan_in into both instances at 4.2 ns (max) and 0 ns (min)\
+  after the mean clock arrival of the flat run"
+foreach corner $corners {
+  if {[file exists $work/${corner}_shift_latency.txt]} {
+    set channel [open $work/${corner}_shift_latency.txt]
+    puts [format "  %s: mean clock arrival %.3f ns" $corner [string trim [read $channel]]]
+    close $channel
+  }
 }
-puts "Per-pin tables: $work/pair_<corner>.txt"
+puts ""
+puts [format "%-6s %-16s %5s %10s %10s %10s %10s %10s %10s %10s %10s" \
+  mode corner paths setup_diff hold_diff setup_flat hold_flat setup_late hold_late setup_early hold_early]
+foreach row $summary {
+  puts [format "%-6s %-16s %5d %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f" {*}$row]
+}
+puts "Per-pin tables: $work/pair_<corner>.txt (func) and $work/pair_<corner>_shift.txt (shift)"
 puts ""
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 19] {

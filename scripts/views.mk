@@ -41,11 +41,20 @@ $(VIEWS_OUT)/layout.tcl: $(VIEWS_ODB) $(VIEWS_SPEF) $(SPARES_MAP) scripts/views.
 	grep -E '^(PINS|SPARES|NETLIST|SCAN|ANTENNA|LEF|CLOCK|SPEF)' $(VIEWS_OUT)/views.log
 
 # LIBERTY
-# One corner a session, each from the func SDC without the clock pin's driver.
-$(VIEWS_OUT)/usbl_%.lib: $(VIEWS_OUT)/layout.tcl scripts/timing_model.tcl $(wildcard constraints/*.sdc)
-	CORNER=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS_OUT) \
-	  $(VIEW_OPENROAD) scripts/timing_model.tcl > $(VIEWS_OUT)/usbl_$*.log 2>&1 || (tail -20 $(VIEWS_OUT)/usbl_$*.log; exit 1)
-	grep '^LIBERTY' $(VIEWS_OUT)/usbl_$*.log
+# One corner and one mode a session, each from that mode's SDC without the clock pin's driver. The model of
+# a corner is the func model, with the shift model's setup and hold arcs on the pins that func leaves untimed
+# (scan_en). model/usbl_<corner>-<mode>.lib keeps both halves.
+VIEW_MODE_MODELS = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,func shift,$(VIEWS_OUT)/model/usbl_$(corner)-$(mode).lib))
+.SECONDARY: $(VIEW_MODE_MODELS)
+
+$(VIEWS_OUT)/model/usbl_%.lib: $(VIEWS_OUT)/layout.tcl scripts/timing_model.tcl $(wildcard constraints/*.sdc)
+	mkdir -p $(@D)
+	CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS_OUT) \
+	  $(VIEW_OPENROAD) scripts/timing_model.tcl > $(@:.lib=.log) 2>&1 || (tail -20 $(@:.lib=.log); exit 1)
+	grep '^LIBERTY' $(@:.lib=.log)
+
+$(VIEWS_OUT)/usbl_%.lib: $(VIEWS_OUT)/model/usbl_%-func.lib $(VIEWS_OUT)/model/usbl_%-shift.lib scripts/model_splice.tcl
+	tclsh scripts/model_splice.tcl $(word 1,$^) $(word 2,$^) $@
 
 # GDS AND SDC
 # The GDS is streamed by the flow. Its outline and cell instances are held to the database before the copy.
