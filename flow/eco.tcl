@@ -197,6 +197,147 @@ set before_pins [net_pins]
 grt::have_routes
 global_route -start_incremental
 
+# CLOCK LEAVES
+# A leaf of a gated branch can end up far from the flops that it drives. In run K four leaves of the hold
+# register's clock stood about 400 um from their flops, and one leaf of the write data clock reached a
+# flop under another bank, 400 um from the rest: 18 clock pins saw up to 240 ps of slew at the typical
+# corner against sign-off's 150 ps. On a leaf with a pin over 150 ps at the slow corner, the buffer moves to
+# the centre of its pins when it stands more than 100 um away, and a pin still more than 150 um from its
+# leaf joins the nearest leaf of the same branch that has room under the fanout limit. Their nets are
+# routed again below.
+set dbu [$block getDbUnitsPerMicron]
+set leaves [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || ![regexp {^clknet_(?:\d+_)+(.+)$} [$net getName] -> branch] } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { $iterm eq $driver } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [[$iterm getMTerm] getName] ni {CLK A_CLK} || (![$master isBlock] && [$master findMTerm D] eq "NULL") } {
+      set sinks {}
+      break
+    }
+    lappend sinks $iterm
+  }
+  if { [llength $sinks] } {
+    dict set leaves $net [list $branch [$driver getInst] $sinks]
+  }
+}
+
+# Only leaves with a pin over 150 ps of slew at the slow corner are mended, so that the rest of the tree keeps
+# its arrivals.
+set clock_slews [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_slews [sta::sta_to_db_pin $pin] [get_property $pin slew_max_rise]
+}
+set slow_leaves {}
+dict for { net leaf } $leaves {
+  set slew 0.0
+  foreach iterm [lindex $leaf 2] {
+    if { [dict exists $clock_slews $iterm] } {
+      set slew [expr { max($slew, [dict get $clock_slews $iterm]) }]
+    }
+  }
+  if { $slew > 0.150 } {
+    lappend slow_leaves $net
+  }
+}
+
+proc center { iterms } {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]]
+}
+
+proc buffer_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+set moved_leaves 0
+foreach net $slow_leaves {
+  lassign [dict get $leaves $net] branch buffer sinks
+  lassign [center $sinks] center_x center_y
+  lassign [buffer_center $buffer] buffer_x buffer_y
+  set distance [expr { hypot($center_x - $buffer_x, $center_y - $buffer_y) }]
+  if { $distance <= 100 * $dbu } {
+    continue
+  }
+  set master [$buffer getMaster]
+  $buffer setLocation [expr { $center_x - [$master getWidth] / 2 }] [expr { $center_y - [$master getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 977 [format "Clock leaf %s moved %.0f um to the centre of its %d pins." [$buffer getName] \
+    [expr { $distance / $dbu }] [llength $sinks]]
+  incr moved_leaves
+}
+
+set moved_pins 0
+foreach net $slow_leaves {
+  lassign [dict get $leaves $net] branch buffer sinks
+  lassign [buffer_center $buffer] buffer_x buffer_y
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    if { hypot($x - $buffer_x, $y - $buffer_y) <= 150 * $dbu } {
+      continue
+    }
+    set best ""
+    set best_distance Inf
+    dict for { other other_leaf } $leaves {
+      lassign $other_leaf other_branch other_buffer
+      if { $other eq $net || $other_branch ne $branch || [llength [$other getITerms]] > 8 } {
+        continue
+      }
+      lassign [buffer_center $other_buffer] other_x other_y
+      set other_distance [expr { hypot($x - $other_x, $y - $other_y) }]
+      if { $other_distance < $best_distance } {
+        set best $other
+        set best_distance $other_distance
+      }
+    }
+    if { $best eq "" || $best_distance > 150 * $dbu } {
+      utl::warn FLW 979 "No leaf of [[$iterm getInst] getName]'s branch within 150 um."
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    utl::info FLW 980 [format "Clock pin %s moved to %s, %.0f um away." [$iterm getName] [$best getName] \
+      [expr { $best_distance / $dbu }]]
+    incr moved_pins
+  }
+}
+# A leaf that gave pins away moves again, to the centre of the pins that it kept.
+foreach net $slow_leaves {
+  set buffer [lindex [dict get $leaves $net] 1]
+  set kept [lmap iterm [$net getITerms] { expr { [$iterm getInst] eq $buffer ? [continue] : $iterm } }]
+  if { [llength $kept] == 0 } {
+    continue
+  }
+  lassign [center $kept] center_x center_y
+  lassign [buffer_center $buffer] buffer_x buffer_y
+  if { hypot($center_x - $buffer_x, $center_y - $buffer_y) > 50 * $dbu } {
+    set master [$buffer getMaster]
+    $buffer setLocation [expr { $center_x - [$master getWidth] / 2 }] [expr { $center_y - [$master getHeight] / 2 }]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 977 [format "Clock leaf %s moved %.0f um to the centre of the %d pins that it kept." \
+      [$buffer getName] [expr { hypot($center_x - $buffer_x, $center_y - $buffer_y) / $dbu }] [llength $kept]]
+  }
+}
+utl::info FLW 978 "[llength $slow_leaves] clock leaves over 150 ps: $moved_leaves buffers moved to their pins, $moved_pins pins moved to a nearer leaf."
+report_state "After the clock leaves"
+
 # The clock tree stays as built: its nets and buffers are held. Clock gates stay free, so that their
 # enable nets can still be repaired.
 set held {}
@@ -223,7 +364,6 @@ foreach object $held {
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set text [sta::redirect_string_end]
-set dbu [$block getDbUnitsPerMicron]
 set buffered 0
 foreach line [split $text "\n"] {
   if { ![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name] } {
