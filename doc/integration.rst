@@ -230,12 +230,13 @@ Software written for release 1.2 works unchanged. A host that loads a
 replica right after it sees STATUS bit 4 fall no longer loses the load. ID
 still reads revision 1, which describes the register map.
 
-Its power is lower: 58.6 mW per instance at the typical corner in the
-workload's steady samples, 234.5 mW for four instances, against 66.1 mW and
-264.4 mW for release 1.2 (run D, "Release 1.3: power recovery"). Over the
-whole workload run, reset and test included, it is 53.2 mW per instance. The
-SRAMs take 27.4 mW of it in operation. The chip's supply and IR budgets made
-for release 1.2 therefore hold.
+Its power is lower: 58.8 mW per instance at the typical corner in the
+workload's steady samples, 235.3 mW for four instances, against 66.1 mW and
+264.4 mW for release 1.2 (run K, "Release 1.3: port repairs, run K"). Over the
+whole workload run, reset and test included, it is 53.3 mW per instance. The
+SRAMs took 27.4 mW in operation in run D, the same logic without the repairs
+("Release 1.3: power recovery"). The chip's supply and IR budgets made for
+release 1.2 therefore hold.
 
 The spare cells stay in 50 groups on the 200 um grid, and the release's
 ``views/usbl_spares.csv`` lists them at their new places. Release 1.2's spare
@@ -397,21 +398,26 @@ places (``make lef-compare``).
 Measured on the routed layout
 -----------------------------
 
-The figures below are from run D of release 1.3 ("Release 1.3: power
-recovery"). The views in ``views/`` are built from its final database:
+The figures below are from run K of release 1.3 ("Release 1.3: port repairs,
+run K"). The views in ``views/`` are built from its final database:
 
-- clock insertion 2.321 ns at the slow corner with extracted parasitics and
-  the 5% late derate, skew 0.338 ns (slow), 0.201 ns (typical) and 0.159 ns
-  (fast), over 6,456 clock pins (the 50 spare flops among them)
-- static IR drop 0.107% on VDD and 0.095% on VSS, fed at the 100 um chip
+- clock insertion 2.558 ns at the slow corner with extracted parasitics and
+  the 5% late derate, skew 0.392 ns (slow), 0.286 ns (typical) and 0.246 ns
+  (fast), over 6,617 clock pins (the 50 spare flops among them)
+- static IR drop 0.113% on VDD and 0.097% on VSS, fed at the 100 um chip
   strap pitch
-- 722.7 pF of decap in the rows, in every 200 um tile that holds rows
-- the Liberty models agree with flat timing of two abutted instances within
-  0.13 ns at every corner, and paths across the abutment keep positive slack
-  (at least 4.59 ns setup and 0.55 ns hold) with 0.2 ns of neighbour skew
-  either way
+- 727.2 pF of decap in the rows, in every 200 um tile that holds rows
+- in the ``func`` mode the Liberty models agree with flat timing of two
+  abutted instances within 0.123 ns at every corner, and paths across the
+  abutment keep positive slack (at least 4.53 ns setup and 0.56 ns hold)
+  with 0.2 ns of neighbour skew either way
+- in the ``shift`` mode the models' ``scan_en`` and ``scan_in`` arcs agree
+  with flat timing within 0.003 ns, with 0.149 ns of hold at the fast corner
+  at both instances. With the chip's scan tree 0.2 ns late at one instance
+  that hold reads -0.051 ns, so the chip keeps its ``scan_en`` and
+  ``scan_in`` skew between instances under about 0.15 ns at the fast corner
 - the seam check counted no marker
-- 8 scan chains of 799 to 800 flops traced from the database and flushed
+- 8 scan chains of 819 to 820 flops traced from the database and flushed
 
 Release 1.1's figures (run G) are in its commit's integration notes.
 Release 1.0 (commit 6b5fb0b) had no decap and no spares, and its west

@@ -334,3 +334,48 @@ of release 1.1 a ``make signoff RELEASE=1`` from a clean clone of commit
      -
      -
      - power 59.170 mW in the window; clock insertion 2.285 ns; hold under the 0.05 ns budget at H4's A_BIST_ADDR[7]
+   * - K (1.3)
+     - the repaired RTL (7ab71ef) to global routing, clean clone, 8 threads
+     -
+     -
+     -
+     -
+     -
+     -
+     - stopped on DPL-0033: 6 FIRM west-edge flops sized into FIRM port buffers; firm cells freed for one legalization (5080cfb)
+   * - K (1.3)
+     - the same to the post-route ECO and views; sign-off with signoff/usbl.toml, clone
+     - +0.064 (ECO's own figure)
+     - 0.00
+     - +0.080 (ECO's own figure)
+     - 0
+     - 0
+     -
+     - SIGNOFF FAIL clocks: 18 clock pins over 150 ps at the typical corner (hold register and write data leaves far from their flops)
+   * - K (1.3)
+     - ECO with the clock leaf repair (b6ef327) on the base's final database; sign-off, clone
+     -
+     -
+     - -0.031
+     - 0
+     - 0
+     -
+     - SIGNOFF FAIL slack: hold at write_data[2] to H0 A_DIN[2], 2 endpoints; the ECO judged the moved leaves on estimated wires
+   * - K (1.3)
+     - second ECO round (1553d1d) on the first round's result; signoff/usbl.toml -j 10 --record, clone, views of f2f2c42
+     - +0.060
+     - 0.00
+     - +0.064
+     - 0
+     - 0, LVS clean
+     -
+     - SIGNOFF PASS, 29 passed; lock, frozen, levels, faults and record not applicable; power 58.822 mW in the window, 53.322 mW over the whole run; insertion 2.558 ns, skew 0.392 ns; own checks 9 of 9 (runs/release_1_3_run_K.rst)
+   * - L (1.3)
+     - run K's RTL with the read capture flops moved under their SRAM pins after global placement (62233bc), clone, 8 threads; stopped in detailed routing
+     -
+     -
+     -
+     -
+     -
+     -
+     - H1's capture[25] under its pin (y 740.88 um) where run K had it above the macro (986.58 um); not carried to routing, flow change reverted at the head (903c729)
