@@ -17,7 +17,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/usbl/eco
 SYNTH_INPUTS = flow/config.mk flow/synth_keep.tcl flow/flow.sdc $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = $(addprefix flow/,floorplan.tcl tracks.tcl fastroute.tcl macros.tcl pins.tcl pdn.tcl)
 PLACE_INPUTS = flow/parasitics.tcl flow/port_buffers.tcl flow/edge_cells.tcl flow/global_place_post.tcl \
-               flow/scan_chains.tcl flow/spares.tcl flow/place_repair.tcl
+               flow/scan_chains.tcl flow/spares.tcl flow/place_repair.tcl flow/capture_cells.tcl
 CTS_INPUTS = flow/backend.mk flow/clock_trunk.tcl flow/clock_fanout.tcl flow/clock_balance.tcl flow/cts_repair.tcl
 ROUTE_INPUTS = flow/global_route.tcl flow/antennas.tcl flow/decap.tcl
 

@@ -142,7 +142,16 @@ module usbl_bist
   logic       command_read;
   logic [2:0] command_sel_q;
 
-  assign accept = bist_active & ~mem_block;
+  // A command is carried out only if bist_en was high when it was sampled, or if it is the first
+  // sampled low, which ends test access. After an entry whose request was withdrawn, the one
+  // active cycle before the exit therefore takes no command.
+  logic en_prev_q;
+
+  always_ff @(posedge clk) begin
+    en_prev_q <= en_q;
+  end
+
+  assign accept = bist_active & ~mem_block & (en_q | en_prev_q);
   assign command_write = accept & write_q;
   assign command_read = accept & read_q & ~write_q;
 

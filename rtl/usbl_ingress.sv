@@ -1,5 +1,8 @@
-// One-sample hold register and write data register between the sample bus and the history write.
-module usbl_ingress (
+// One-sample hold register and write data register between the sample bus and the history write,
+// with the clock gates of each channel's bits at its history bank.
+module usbl_ingress
+  import usbl_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -32,32 +35,34 @@ module usbl_ingress (
     end
   end
 
-  // HOLD REGISTER
-  logic hold_clk;
+  // HOLD AND WRITE DATA REGISTERS
+  // Each channel's 32 bits of both registers have clock gates of their own, so that each gated
+  // tree stays under its own history bank instead of spanning the five.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_bank
+    logic hold_clk;
+    logic write_clk;
 
-  usbl_clock_gate u_hold_gate (
-    .clk     (clk),
-    .enable  (accept),
-    .scan_en (scan_en),
-    .gclk    (hold_clk)
-  );
+    usbl_clock_gate u_hold_gate (
+      .clk     (clk),
+      .enable  (accept),
+      .scan_en (scan_en),
+      .gclk    (hold_clk)
+    );
 
-  always_ff @(posedge hold_clk) begin
-    hold_data <= smp_west_data;
-  end
+    always_ff @(posedge hold_clk) begin
+      hold_data[32*c +: 32] <= smp_west_data[32*c +: 32];
+    end
 
-  // WRITE DATA
-  logic write_clk;
+    usbl_clock_gate u_write_gate (
+      .clk     (clk),
+      .enable  (hold_issue),
+      .scan_en (scan_en),
+      .gclk    (write_clk)
+    );
 
-  usbl_clock_gate u_write_gate (
-    .clk     (clk),
-    .enable  (hold_issue),
-    .scan_en (scan_en),
-    .gclk    (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    write_data <= hold_data;
+    always_ff @(posedge write_clk) begin
+      write_data[32*c +: 32] <= hold_data[32*c +: 32];
+    end
   end
 
 endmodule
