@@ -570,8 +570,9 @@ change of the SRAMs' test select, and
 STATUS bit 4 reads 1 from the first cycle in which test accesses are carried
 out, and through the exit until loads are carried out again. A host therefore
 waits for it to read 0 with ``bist_en`` low before a load. If ``bist_en`` falls
-during the entry, bit 4 reads 1 from then until the exit ends. A ``bist_read`` or ``bist_write`` is carried out only while test access
-is active, and is ignored otherwise. Lowering ``bist_en`` ends test access in
+during the entry, bit 4 reads 1 from then until the exit ends, and no
+command is carried out. A ``bist_read`` or ``bist_write`` is carried out only
+while test access is active, and is ignored otherwise. Lowering ``bist_en`` ends test access in
 the same way, after which the sequencer resumes. A sample held over test
 access is written 7 cycles after ``bist_en`` is first low at the pins. A
 command in the cycle in which ``bist_en`` is first sampled low is still

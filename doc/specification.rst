@@ -34,9 +34,9 @@ Units and pipeline
        (sample bus and chain), 2 cycles of sample latency
    * - sample ingress
      - ``usbl_ingress``
-     - one-sample hold register and write data register (160 bits each),
-       history write request, overrun
-       detection
+     - one-sample hold register and write data register (160 bits each,
+       with a clock gate per channel for each), history write request,
+       overrun detection
    * - sequencer
      - ``usbl_sequencer``
      - write pointer, position and pass counters, SRAM controls, one address
@@ -551,7 +551,9 @@ issue, window and update counts, the CORDIC datapath, the sequencer's sample,
 fill, result and busy counts, the BIST read data, the chain's decode,
 insertion and queue, and the control and status registers. Each gate's
 enable is its bank's load condition, so a gate changes no cycle of the
-function. The lanes, the SRAM capture registers and the slice operands load
+function. The hold and write data registers have a gate per channel, so
+that each gated tree stays at its own history bank. The lanes, the SRAM
+capture registers and the slice operands load
 on 94 to 96% of the cycles and run ungated. The edge registers stay ungated
 because their bits pass on every cycle whatever the valid.
 
@@ -853,16 +855,17 @@ Its reports are checked word for word. The bench is fixed at release 1.2's
 version for release 1.3, so a power change that moves any cycle fails it,
 except for the runs file. The command allows twelve runs, so the scenes for
 the repairs of release 1.3 follow the runs whose behaviour they change:
-consecutive samples after ``test=regs``, the test access exit after
-``test=bist`` and the armed flags after a disable after ``test=status``. Each
-of them failed on the RTL before its repair.
+consecutive samples after ``test=regs``, the test access exit and the
+commands sent around a withdrawn entry after ``test=bist``, and the armed
+flags after a disable after ``test=status``. Each of them failed on the RTL
+before its repair.
 
 ``make own-mutants`` applies chosen mutants to fresh copies of the sources and
 requires a failing run for each, with the unchanged copy passing. They cover
 the STATUS field and ID revision of release 1.2, and for release 1.3 every new
 clock gate stopped, opened a cycle late or missing a term of its enable, the
 lanes' shared sums corrupted, and the repairs of the hold register, STATUS
-bit 4 and the armed flags undone or bent. ``tests/slice_tb.sv`` runs beside the bench
+bit 4, the test access command stage and the armed flags undone or bent. ``tests/slice_tb.sv`` runs beside the bench
 on each copy. It drives one slice with full-scale samples, where I + Q and
 I - Q need 17 bits, and compares each pass's results with the correlation
 sums. A mutant that only holds a clock gate open changes no output. The

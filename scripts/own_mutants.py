@@ -139,9 +139,11 @@ MUTANTS += [
            [(LANE, "assign sum_re = base_re + term_re + ACC_W'(negate_re);", "assign sum_re = base_re + term_re;")]),
 ]
 
-# The fourth group undoes or bends the repairs of the hold register, the test access status and the armed flags.
+# The fourth group undoes or bends the repairs of the hold register, the test access status and command
+# stage, and the armed flags.
 INGRESS = "rtl/usbl_ingress.sv"
 ACCEPT = "assign accept = smp_west_valid & (~hold_valid | (hold_issue & hold_fresh));"
+ACCEPT_BIST = "assign accept = bist_active & ~mem_block & (en_q | en_prev_q);"
 STATUS_BIST = "assign bist_status = bist_active | (state_q == EXIT) | ((state_q == ENTER) & ~en_q);"
 MUTANTS += [
     Mutant("hold_until_free", "a sample that found the sequencer free still blocks the next",
@@ -161,6 +163,10 @@ MUTANTS += [
            [(BIST, STATUS_BIST, "assign bist_status = bist_active | (state_q == EXIT) | (state_q == ENTER);")]),
     Mutant("armed_unmasked", "armed flags not ANDed with the enables",
            [(REGS, "code_armed & code_enable, 3'd0,", "code_armed, 3'd0,")]),
+    Mutant("command_after_withdrawn_entry", "a command taken in the active cycle after a withdrawn entry",
+           [(BIST, ACCEPT_BIST, "assign accept = bist_active & ~mem_block;")]),
+    Mutant("first_low_command_dropped", "the command of the first cycle with bist_en low ignored",
+           [(BIST, ACCEPT_BIST, "assign accept = bist_active & ~mem_block & en_q;")]),
 ]
 
 CLEAN = Mutant("none", "the sources as they are", [])

@@ -37,7 +37,7 @@ The repairs and the candidate layout, run K, are in
 What changed from release 1.2:
 
 - Release 1.2's change is in the RTL, model, bench and cases, and the bench
-  is locked at release 1.2's version. `signoff/usbl.toml` is release 1.3's
+  is release 1.2's, except the runs file, which adds a scene for each repair. `signoff/usbl.toml` is release 1.3's
   configuration; the metal-only change's machinery stays at 72af812.
 - Power is judged in a window over the workload's steady samples, with a
   goal of at most 59.49 mW, 90% of release 1.2's 66.109 mW there.
@@ -334,11 +334,10 @@ RTL freeze
 
 The RTL was frozen at commit 4233d61 with `LANES` = 15 for releases 1.0 and
 1.1. Release 1.2's change came as a patch with a metal-only layout. Release
-1.3 folds that change into the sources and changes the RTL for power (shared
-lane sums and 14 clock gates) without moving any cycle of the function, which
-the bench, locked at release 1.2's version, holds it to. The outline is a
-fixed setting of the flow: a core of 1271.04 x 1780.38 um and a die of
-1291.20 x 1803.06 um (2.328 mm2).
+1.3 folds that change into the sources, changes the RTL for power (shared
+lane sums and clock gates) and repairs four behaviours at the ports (see
+Release 1.3). The outline is a fixed setting of the flow: a core of 1271.04 x
+1780.38 um and a die of 1291.20 x 1803.06 um (2.328 mm2).
 
 Tools
 -----
