@@ -215,7 +215,7 @@ Release 1.3
 Release 1.3 drops in for release 1.2. It is a base-layer respin with release
 1.2's outline, pins, pin order, LEF footprint and boundary budgets, so the
 chip's floorplan and timing budgets stay as they are. Its function is release
-1.2's, cycle for cycle, except for three repairs at the ports:
+1.2's, cycle for cycle, except for four repairs at the ports:
 
 - A sample in the cycle after a sample that found the sequencer free is
   written one cycle after it while stopped, and waits in the hold register
@@ -225,6 +225,9 @@ chip's floorplan and timing budgets stay as they are. Its function is release
   refused loads for four more cycles.
 - The armed bit of a code that a CONTROL write disables reads 0 from the
   first STATUS read after the write, one cycle earlier than in release 1.2.
+- When ``bist_en`` falls during the test access entry, no BIST command is
+  carried out. Release 1.2 carried out the command sent 5 cycles after the
+  rise of ``bist_en``, in the one active cycle before the exit.
 
 Software written for release 1.2 works unchanged. A host that loads a
 replica right after it sees STATUS bit 4 fall no longer loses the load. ID
