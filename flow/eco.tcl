@@ -336,8 +336,7 @@ foreach net $slow_leaves {
   }
 }
 utl::info FLW 978 "[llength $slow_leaves] clock leaves over 150 ps: $moved_leaves buffers moved to their pins, $moved_pins pins moved to a nearer leaf."
-source [file join [file dirname [info script]] clock_trim.tcl]
-report_state "After the clock leaves and the trim"
+report_state "After the clock leaves"
 
 # The clock tree stays as built: its nets and buffers are held. Clock gates stay free, so that their
 # enable nets can still be repaired.
