@@ -142,7 +142,7 @@ The Liberty models' ``scan_en`` arcs at the slow corner are setup
 Sign-off on run K's views, in the clone, with ``signoff run
 signoff/usbl.toml -j 10 --record``::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         not applicable in the clone (the command's reason abridged here)
     N/A   frozen       the configuration freezes nothing
     PASS  rebuilt      6 of 6 items passed, 1 s
     PASS  design       14 of 14 items passed, 3 s

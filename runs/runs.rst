@@ -379,3 +379,21 @@ of release 1.1 a ``make signoff RELEASE=1`` from a clean clone of commit
      -
      -
      - H1's capture[25] under its pin (y 740.88 um) where run K had it above the macro (986.58 um); not carried to routing, flow change reverted at the head (903c729)
+   * - M (1.3)
+     - per-bank ingress clock gates, capture flops under their pins and the BIST command stage repair (cf8e067), clean clone, 8 threads, make final, make eco and make views; signoff/usbl.toml -j 10 --record, clone, views of 464a1fe
+     - +0.464
+     - 0.00
+     - +0.073
+     - 0
+     - 0, LVS clean
+     - 38,153 synthesized, 824,840
+     - SIGNOFF PASS, 29 passed; lock, frozen, levels, faults and record not applicable; power 59.032 mW in the window, 53.547 mW over the whole run; insertion 2.370 ns, skew 0.372, 0.253, 0.177 ns; own checks 9 of 9 (runs/release_1_3_run_M.rst)
+   * - N (1.3)
+     - run M's routed database through make eco with a clock trim step (9cab44b), 8 threads
+     - +0.456 (ECO's own figure, second round)
+     - 0.00
+     - +0.057 (ECO's own figure, second round)
+     -
+     -
+     -
+     - first round predicted 1.959 to 2.258 ns, second round's extraction read 1.954 to 2.318 ns (2.326 before); stopped on DPL-0036 in the second round; step taken out of the flow (0eafec1)

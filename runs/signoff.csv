@@ -1,14 +1,14 @@
 name,figure,value
 usbl,bench_sweep_cycles,3588
-usbl,cell_area_um2,818285
+usbl,cell_area_um2,824837
 usbl,core_area_um2,2.26293e+06
 usbl,die_area_um2,2.32811e+06
 usbl,excepted_endpoints,0
 usbl,exceptions,1
-usbl,hold_slack_ns,0.06396
+usbl,hold_slack_ns,0.072638
 usbl,period_ns,8.333
-usbl,power_mw,58.8222
-usbl,setup_slack_ns,0.060327
-usbl,synth_cells,37827
-usbl,timed_endpoints,36427
-usbl,wire_length_um,2.78889e+06
+usbl,power_mw,59.0316
+usbl,setup_slack_ns,0.46431
+usbl,synth_cells,38153
+usbl,timed_endpoints,36456
+usbl,wire_length_um,2.64609e+06

@@ -10,18 +10,19 @@ each channel's phase and the unwrapped baseline differences on an in-band
 packet chain. The chip abuts four instances in a row, and the sample bus and
 the chain pass through each of them from west to east.
 
-<img src="runs/release_1_3_run_K_routed_small.png" width="420" alt="routed layout of release 1.3, run K: SRAMs, units, decap, spare groups, clock trunk and pin bands">
+<img src="runs/release_1_3_run_M_routed_small.png" width="420" alt="routed layout of release 1.3, run M: SRAMs, units, decap, spare groups, clock trunk and pin bands">
 
 Release 1.3 is a base-layer respin of release 1.2 that takes about 11% off
 the block's power in operation and drops in for it: same outline, pins, pin
 order, LEF footprint and boundary budgets, and release 1.2's function cycle
-for cycle except three repairs at the ports (below). Its candidate is run K,
-the layout of commit 1553d1d's sources, whose views are in `views/`, signed
-off by `signoff run signoff/usbl.toml` (SIGNOFF PASS, 29 passed; lock, frozen, levels, faults and record not applicable) with all nine own checks
-passing. Three of release 1.3's own budgets (setup margin, clock insertion
-and skew) are missed by run K and listed below. Its release run, one `make
-signoff RELEASE=1` from a clean clone of the release commit, is still to be
-made. Releases 1.0 to 1.2 stay buildable from their release commits
+for cycle except four repairs at the ports (below). Its candidate is run M,
+the layout of commit cf8e067's sources, whose views are in `views/`, signed
+off by `signoff run signoff/usbl.toml` (SIGNOFF PASS, 29 passed; lock,
+frozen, levels, faults and record not applicable) with all nine own checks
+passing. Two of release 1.3's own budgets, clock insertion and
+slow-corner skew, are missed by run M and listed below. Its release run, one
+`make signoff RELEASE=1` from a clean clone of the release commit, is still
+to be made. Releases 1.0 to 1.2 stay buildable from their release commits
 (below).
 
 Release 1.3
@@ -30,15 +31,18 @@ Release 1.3
 Release 1.3 takes the power levers of "Ashore-USBL specification", Power in
 operation, on release 1.2's function. The levers' record is
 `runs/release_1_3.rst` (run D), with the baseline in `runs/power_1_2.rst`.
-The repairs and the candidate layout, run K, are in
-`runs/release_1_3_run_K.rst`, with its sign-off lines in
-`runs/signoff_run_K_1_3.txt`.
+The repairs are in `runs/release_1_3_run_K.rst` (run K, their first
+layout), and the candidate layout, run M, with the clock gates per bank, the
+capture placement and the command stage repair, is in
+`runs/release_1_3_run_M.rst`, with its sign-off lines in
+`runs/signoff_run_M_1_3.txt`.
 
 What changed from release 1.2:
 
 - Release 1.2's change is in the RTL, model, bench and cases, and the bench
-  is release 1.2's, except the runs file, which adds a scene for each repair. `signoff/usbl.toml` is release 1.3's
-  configuration; the metal-only change's machinery stays at 72af812.
+  is release 1.2's, except the runs file, which adds a scene for each
+  repair. `signoff/usbl.toml` is release 1.3's configuration; the metal-only
+  change's machinery stays at 72af812.
 - Power is judged in a window over the workload's steady samples, with a
   goal of at most 59.49 mW, 90% of release 1.2's 66.109 mW there.
 - Clock tree: leaf buffers and the buffers above them sg13g2_buf_8, no
@@ -46,7 +50,7 @@ What changed from release 1.2:
   behind them.
 - Lanes share each channel's I + Q and I - Q, and 14 new clock gates cover
   about 320 idle flops of the detector, CORDIC, sequencer, BIST port and
-  chain.
+  chain. The hold and write data registers have a clock gate per channel.
 - Decap is shared over the tiles by current, and the post-route ECO repairs
   hold at the SRAM pins to 0.08 ns.
 - Repairs at the ports ("Ashore-USBL interface"): a sample one cycle after
@@ -54,9 +58,13 @@ What changed from release 1.2:
   stopped and held while running (release 1.2 dropped it as an overrun);
   STATUS bit 4 stays 1 through the test access exit until loads are carried
   out again; the armed bits of a disabled code read 0 from the first STATUS
-  read after the CONTROL write. A 160-bit write data register now drives
-  the history SRAMs. The bench's runs file has a scene for each, which
-  failed on the RTL before the repair.
+  read after the CONTROL write; no BIST command is carried out when
+  `bist_en` falls during the test access entry (release 1.2 carried out the
+  one sent 5 cycles after its rise). A 160-bit write data register now
+  drives the history SRAMs. The bench's runs file has a scene for each,
+  which failed on the RTL before the repair.
+- Placement: each SRAM's read capture flops move under their output pins
+  after global placement.
 - The Liberty models carry the `shift` mode's setup and hold on `scan_en`,
   and `make pair` checks them against flat timing in both modes.
 - The post-route ECO moves clock leaves with a pin over 150 ps to their
@@ -64,44 +72,37 @@ What changed from release 1.2:
 - Release 1.2's metal-only change machinery is kept in `eco/`, outside the
   build and CI; it runs at 72af812 (`eco/README.rst`).
 
-| Target | Budget | Release 1.2 (release run) | Run D (levers) | Release 1.3 (run K) | From |
+| Target | Budget | Release 1.2 (release run) | Run D (levers) | Release 1.3 (run M) | From |
 |---|---|---|---|---|---|
-| Power, typical, steady samples | 59.49 mW or less (90% of 66.109) | 66.109 mW | 58.637 mW (-11.3%) | 58.822 mW (-11.0%) | sign-off `power`, `goals` |
-| Power, typical, whole workload run | recorded | 60.455 mW | 53.154 mW (-12.1%) | 53.322 mW (-11.8%) | sign-off `power` without the window |
-| Setup WNS, slow, func | +0.15 ns or more | +0.287 ns | +0.367 ns | +0.060 ns (missed) | sign-off |
-| Hold WNS, fast | +0.05 ns or more | +0.050 ns | +0.075 ns | +0.064 ns | sign-off |
-| Clock insertion, slow, with derate | 2.31 ns | 2.288 ns | 2.321 ns | 2.558 ns (missed; limit 2.7) | `make clock-tree` |
-| Skew, slow, typical, fast | 0.35 ns | 0.250, 0.171, 0.136 ns | 0.338, 0.201, 0.159 ns | 0.392 (missed), 0.286, 0.246 ns | `make clock-tree` |
-| Static IR drop | 3% per rail | VDD 0.113% | VDD 0.107%, VSS 0.095% | VDD 0.113%, VSS 0.097% | sign-off |
-| Decap | 650 pF, in every tile | 722.4 pF, 51 of 51 tiles | 722.7 pF, 51 of 51 tiles | 727.2 pF, 51 of 51 tiles | `make decap` |
+| Power, typical, steady samples | 59.49 mW or less (90% of 66.109) | 66.109 mW | 58.637 mW (-11.3%) | 59.032 mW (-10.7%) | sign-off `power`, `goals` |
+| Power, typical, whole workload run | recorded | 60.455 mW | 53.154 mW (-12.1%) | 53.547 mW (-11.4%) | sign-off `power` without the window |
+| Setup WNS, slow, func | +0.15 ns or more | +0.287 ns | +0.367 ns | +0.464 ns | sign-off |
+| Hold WNS, fast | +0.05 ns or more | +0.050 ns | +0.075 ns | +0.073 ns | sign-off |
+| Clock insertion, slow, with derate | 2.31 ns | 2.288 ns | 2.321 ns | 2.370 ns (missed; limit 2.7) | `make clock-tree` |
+| Skew, slow, typical, fast | 0.35 ns | 0.250, 0.171, 0.136 ns | 0.338, 0.201, 0.159 ns | 0.372 (missed), 0.253, 0.177 ns | `make clock-tree` |
+| Static IR drop | 3% per rail | VDD 0.113% | VDD 0.107%, VSS 0.095% | VDD 0.100%, VSS 0.086% | sign-off |
+| Decap | 650 pF, in every tile | 722.4 pF, 51 of 51 tiles | 722.7 pF, 51 of 51 tiles | 724.9 pF, 51 of 51 tiles | `make decap` |
 | Outline, pins, pin order | release 1.0's | equal | equal | equal | `make lef-compare`, `views/usbl_pins.csv` |
-| Function | release 1.2's, cycle for cycle, with the three repairs | | locked bench 15 of 15 | bench 15 of 15 with the repair scenes | sign-off `bench`, `gatesim` |
-| Models against flat timing | within 0.25 ns | | func 0.13 ns | func 0.123 ns, shift 0.003 ns | `make pair` |
+| Function | release 1.2's, cycle for cycle, with the four repairs | | locked bench 15 of 15 | bench 15 of 15 with the repair scenes | sign-off `bench`, `gatesim` |
+| Models against flat timing | within 0.25 ns | | func 0.13 ns | func 0.122 ns, shift 0.003 ns | `make pair` |
 | DRC, LVS, antenna | clean | clean | clean, both decks (862 rules) | clean (sign-off `drc`, 3 of 3; both decks not run apart) | sign-off |
 | Own checks | nine | 9 of 9 | 9 of 9 | 9 of 9 | `make signoff` |
 
-Power per instance in run K is 58.8 mW in the steady samples, 235.3 mW for
-four instances (264.4 mW with release 1.2), and 53.3 mW over the whole
-workload run, 213.3 mW for four (241.8 mW).
+Power per instance in run M is 59.0 mW in the steady samples, 236.1 mW for
+four instances (264.4 mW with release 1.2), and 53.5 mW over the whole
+workload run, 214.2 mW for four (241.8 mW).
 
 Open in release 1.3:
 
 - The release run (`make signoff RELEASE=1` from a clean clone of the
   release commit, early in a session) and both DRC decks on its GDS.
-- Setup: +0.060 ns against the +0.15 ns budget. The worst path is H1's read
-  data into its capture register: the new write data flops took the row
-  under H1's pins, and its capture flops landed above the macro behind
-  three wire buffers. Placing the capture flops under their pins after
-  global placement was tried in run L (62233bc) and is not in the head's
-  flow, since run K is the layout that the views come from.
-- Clock insertion 2.558 ns and slow-corner skew 0.392 ns, against 2.31 ns
-  and 0.35 ns (within the 2.7 ns and 0.6 ns limits). The earliest and latest
-  sinks are write data flops under the one clock gate that spans the five
-  banks; a gate per bank is the planned change.
-- Run K's ECO rounds ran from the base's final database (the routed one
-  with fill), because a stage clean in its clone removed the routed
-  database; `make eco` starts from the routed database, and that rebuild
-  was not run.
+- Clock insertion 2.370 ns and slow-corner skew 0.372 ns, against 2.31 ns
+  (run D had 2.321 ns) and 0.35 ns; both within the 2.7 ns and 0.6 ns
+  limits, and the typical and fast skews meet 0.35 ns. The latest sinks are
+  the detector's `clip` and `decayed` registers, below an sg13g2_buf_8
+  branch and a balance buffer that the clock-tree stage placed on estimated
+  wires; the earliest is one lane register. A trim of the routed tree in the
+  post-route ECO was tried (run N) and lost its gain to the new wires.
 - The levers were judged on the clock-tree database by its timing and clock
   figures, and their power on the routed runs: a clock-tree power estimate
   with the window's activity was tried and not used (`runs/release_1_3.rst`).
@@ -322,7 +323,7 @@ build folder and compares them with its committed `views/` and
 | 1.0 | 6b5fb0b | `views/` at that commit | about 2 hours |
 | 1.1 | 536d1f2 | `views/` at that commit, with `usbl_spares.csv` | 9,745 s |
 | 1.2 | 72af812 | `views/release_1_2/` at that commit; release 1.1's set beside it | 5,712 s, with release 1.1 |
-| 1.3 | candidate, run K of 1553d1d | `views/` | release run to be made |
+| 1.3 | candidate, run M of cf8e067 | `views/` | release run to be made |
 
 To measure release 1.2 in the power window of release 1.3 (`make power-1-2`),
 its rebuild from 72af812 (`make final eco views patched patched-synth metal`
