@@ -39,7 +39,9 @@ Changes from run K
   RTL before the repair it failed in all five cases ("select 6 address 405
   holds bad00005 after bist_en was high for 1 cycles: the write sent 5 cycles
   after the rise was carried out"); after it, all 15 runs pass. Two new own
-  mutants bend the repair and are caught by ``test=bist``.
+  mutants bend the repair and are caught by ``test=bist``; ``make
+  own-mutants`` in CI at 0eafec1 caught 49 of 49 with the clean copy
+  passing.
 
 Flow
 ----
