@@ -69,8 +69,12 @@ sg13g2_buf_8 on its path is widened to sg13g2_buf_16. On run M's routed
 database, ``make eco``'s first round removed one buffer and widened six, and
 predicted 1.959 to 2.258 ns on its session's wires. Its second round's fresh
 extraction read 1.954 to 2.318 ns, against 1.954 to 2.326 ns before the trim
-in the same terms, so routing took back almost all of the gain. The second
-round then stopped on DPL-0036, a widened buffer with no legal site. The step
+in the same terms, so routing took back almost all of the gain. The ECO
+times the nets that it changes on placement estimates, so the step judged
+each move on lighter wires than the routed ones: on ``clip[15]``'s path the
+two widened buffers gained 0.018 ns on the second round's extraction,
+against 0.072 ns predicted. The second round then stopped on DPL-0036, a
+widened buffer with no legal site. The step
 left the flow again (0eafec1), and run M stays the layout.
 
 Figures
