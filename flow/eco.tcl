@@ -336,7 +336,8 @@ foreach net $slow_leaves {
   }
 }
 utl::info FLW 978 "[llength $slow_leaves] clock leaves over 150 ps: $moved_leaves buffers moved to their pins, $moved_pins pins moved to a nearer leaf."
-report_state "After the clock leaves"
+source [file join [file dirname [info script]] clock_trim.tcl]
+report_state "After the clock leaves and the trim"
 
 # The clock tree stays as built: its nets and buffers are held. Clock gates stay free, so that their
 # enable nets can still be repaired.
