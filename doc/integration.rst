@@ -234,9 +234,9 @@ replica right after it sees STATUS bit 4 fall no longer loses the load. ID
 still reads revision 1, which describes the register map.
 
 Its power is lower: 59.0 mW per instance at the typical corner in the
-workload's steady samples, 236.1 mW for four instances, against 66.1 mW and
-264.4 mW for release 1.2 (run M, "Release 1.3: timing after the port repairs,
-run M"). Over the whole workload run, reset and test included, it is 53.5 mW
+workload's steady samples, 236.0 mW for four instances, against 66.1 mW and
+264.4 mW for release 1.2 (run P, "Release 1.3: clock trim after routing, run
+P"). Over the whole workload run, reset and test included, it is 53.5 mW
 per instance. The
 SRAMs took 27.4 mW in operation in run D, the same logic without the repairs
 ("Release 1.3: power recovery"). The chip's supply and IR budgets made for
@@ -402,27 +402,27 @@ places (``make lef-compare``).
 Measured on the routed layout
 -----------------------------
 
-The figures below are from run M of release 1.3 ("Release 1.3: timing
-after the port repairs, run M"). The views in ``views/`` are built from its
+The figures below are from run P of release 1.3 ("Release 1.3: clock trim
+after routing, run P"). The views in ``views/`` are built from its
 final database:
 
-- setup WNS +0.464 ns at the slow corner and hold WNS +0.073 ns at the fast
+- setup WNS +0.550 ns at the slow corner and hold WNS +0.073 ns at the fast
   corner (sign-off)
-- clock insertion 2.370 ns at the slow corner with extracted parasitics and
-  the 5% late derate, skew 0.372 ns (slow), 0.253 ns (typical) and 0.177 ns
+- clock insertion 2.295 ns at the slow corner with extracted parasitics and
+  the 5% late derate, skew 0.296 ns (slow), 0.202 ns (typical) and 0.143 ns
   (fast), over 6,618 clock pins (the 50 spare flops among them)
 - static IR drop 0.100% on VDD and 0.086% on VSS, fed at the 100 um chip
   strap pitch
-- 724.9 pF of decap in the rows, in every 200 um tile that holds rows
+- 724.4 pF of decap in the rows, in every 200 um tile that holds rows
 - in the ``func`` mode the Liberty models agree with flat timing of two
-  abutted instances within 0.122 ns at every corner, and paths across the
-  abutment keep positive slack (at least 4.50 ns setup and 0.58 ns hold)
+  abutted instances within 0.121 ns at every corner, and paths across the
+  abutment keep positive slack (at least 4.51 ns setup and 0.58 ns hold)
   with 0.2 ns of neighbour skew either way
 - in the ``shift`` mode the models' ``scan_en`` and ``scan_in`` arcs agree
-  with flat timing within 0.003 ns, with 0.131 ns of hold at the fast corner
+  with flat timing within 0.003 ns, with 0.152 ns of hold at the fast corner
   at both instances. With the chip's scan tree 0.2 ns late at one instance
-  that hold reads -0.069 ns, so the chip keeps its ``scan_en`` and
-  ``scan_in`` skew between instances under about 0.13 ns at the fast corner
+  that hold reads -0.048 ns, so the chip keeps its ``scan_en`` and
+  ``scan_in`` skew between instances under about 0.15 ns at the fast corner
 - the seam check counted no marker
 - 8 scan chains of 819 to 820 flops traced from the database and flushed
 

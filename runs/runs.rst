@@ -397,3 +397,12 @@ of release 1.1 a ``make signoff RELEASE=1`` from a clean clone of commit
      -
      -
      - first round predicted 1.959 to 2.258 ns, second round's extraction read 1.954 to 2.318 ns (2.326 before); stopped on DPL-0036 in the second round; step taken out of the flow (0eafec1)
+   * - P (1.3)
+     - run M's routed database through make eco at 4e51f85 (clock trim by balance buffer removal) and make views, 8 threads; signoff/usbl.toml -j 14 --record, clone, views of 9eace84
+     - +0.550
+     - 0.00
+     - +0.073
+     - 0
+     - 0, LVS clean
+     - 38153 synthesized, 826,080
+     - SIGNOFF PASS, 29 passed; lock, frozen, levels, faults and record not applicable; power 58.992 mW in the window, 53.509 mW over the whole run; insertion 2.295 ns, skew 0.296, 0.202, 0.143 ns; own checks 9 of 9 (runs/release_1_3_run_P.rst)

@@ -10,20 +10,19 @@ each channel's phase and the unwrapped baseline differences on an in-band
 packet chain. The chip abuts four instances in a row, and the sample bus and
 the chain pass through each of them from west to east.
 
-<img src="runs/release_1_3_run_M_routed_small.png" width="420" alt="routed layout of release 1.3, run M: SRAMs, units, decap, spare groups, clock trunk and pin bands">
+<img src="runs/release_1_3_run_P_routed_small.png" width="420" alt="routed layout of release 1.3, run P: SRAMs, units, decap, spare groups, clock trunk and pin bands">
 
-Release 1.3 is a base-layer respin of release 1.2 that takes about 11% off
-the block's power in operation and drops in for it: same outline, pins, pin
-order, LEF footprint and boundary budgets, and release 1.2's function cycle
-for cycle except four repairs at the ports (below). Its candidate is run M,
-the layout of commit cf8e067's sources, whose views are in `views/`, signed
-off by `signoff run signoff/usbl.toml` (SIGNOFF PASS, 29 passed; lock,
-frozen, levels, faults and record not applicable) with all nine own checks
-passing. Two of release 1.3's own budgets, clock insertion and
-slow-corner skew, are missed by run M and listed below. Its release run, one
-`make signoff RELEASE=1` from a clean clone of the release commit, is still
-to be made. Releases 1.0 to 1.2 stay buildable from their release commits
-(below).
+Release 1.3 is a base-layer respin of release 1.2 that takes about 11% off the
+block's power in operation and drops in for it: same outline, pins, pin order,
+LEF footprint and boundary budgets, and release 1.2's function cycle for cycle
+except four repairs at the ports (below). Its candidate is run P, the layout
+of commit cf8e067's sources with the post-route ECO of 4e51f85, whose views
+are in `views/`, signed off by `signoff run signoff/usbl.toml` (SIGNOFF PASS,
+29 passed; lock, frozen, levels, faults and record not applicable) with all
+nine own checks passing. It meets release 1.3's own budgets for power, setup,
+hold, clock insertion and skew. Its release run, one `make signoff RELEASE=1`
+from a clean clone of the release commit, is still to be made. Releases 1.0 to
+1.2 stay buildable from their release commits (below).
 
 Release 1.3
 -----------
@@ -34,8 +33,10 @@ operation, on release 1.2's function. The levers' record is
 The repairs are in `runs/release_1_3_run_K.rst` (run K, their first
 layout), and the candidate layout, run M, with the clock gates per bank, the
 capture placement and the command stage repair, is in
-`runs/release_1_3_run_M.rst`, with its sign-off lines in
-`runs/signoff_run_M_1_3.txt`.
+`runs/release_1_3_run_M.rst`; run P, the candidate, is run M's routed
+layout through the post-route ECO with the clock trim
+(`runs/release_1_3_run_P.rst`), with its sign-off lines in
+`runs/signoff_run_P_1_3.txt`.
 
 What changed from release 1.2:
 
@@ -68,41 +69,35 @@ What changed from release 1.2:
 - The Liberty models carry the `shift` mode's setup and hold on `scan_en`,
   and `make pair` checks them against flat timing in both modes.
 - The post-route ECO moves clock leaves with a pin over 150 ps to their
-  pins and runs a second round on the first one's result.
+  pins, takes out balance buffers that leave the routed tree's latest sinks
+  late, and runs a second round on the first one's result.
 - Release 1.2's metal-only change machinery is kept in `eco/`, outside the
   build and CI; it runs at 72af812 (`eco/README.rst`).
 
-| Target | Budget | Release 1.2 (release run) | Run D (levers) | Release 1.3 (run M) | From |
+| Target | Budget | Release 1.2 (release run) | Run D (levers) | Release 1.3 (run P) | From |
 |---|---|---|---|---|---|
-| Power, typical, steady samples | 59.49 mW or less (90% of 66.109) | 66.109 mW | 58.637 mW (-11.3%) | 59.032 mW (-10.7%) | sign-off `power`, `goals` |
-| Power, typical, whole workload run | recorded | 60.455 mW | 53.154 mW (-12.1%) | 53.547 mW (-11.4%) | sign-off `power` without the window |
-| Setup WNS, slow, func | +0.15 ns or more | +0.287 ns | +0.367 ns | +0.464 ns | sign-off |
+| Power, typical, steady samples | 59.49 mW or less (90% of 66.109) | 66.109 mW | 58.637 mW (-11.3%) | 58.992 mW (-10.8%) | sign-off `power`, `goals` |
+| Power, typical, whole workload run | recorded | 60.455 mW | 53.154 mW (-12.1%) | 53.509 mW (-11.5%) | sign-off `power` without the window |
+| Setup WNS, slow, func | +0.15 ns or more | +0.287 ns | +0.367 ns | +0.550 ns | sign-off |
 | Hold WNS, fast | +0.05 ns or more | +0.050 ns | +0.075 ns | +0.073 ns | sign-off |
-| Clock insertion, slow, with derate | 2.31 ns | 2.288 ns | 2.321 ns | 2.370 ns (missed; limit 2.7) | `make clock-tree` |
-| Skew, slow, typical, fast | 0.35 ns | 0.250, 0.171, 0.136 ns | 0.338, 0.201, 0.159 ns | 0.372 (missed), 0.253, 0.177 ns | `make clock-tree` |
+| Clock insertion, slow, with derate | 2.31 ns | 2.288 ns | 2.321 ns | 2.295 ns (limit 2.7) | `make clock-tree` |
+| Skew, slow, typical, fast | 0.35 ns | 0.250, 0.171, 0.136 ns | 0.338, 0.201, 0.159 ns | 0.296, 0.202, 0.143 ns | `make clock-tree` |
 | Static IR drop | 3% per rail | VDD 0.113% | VDD 0.107%, VSS 0.095% | VDD 0.100%, VSS 0.086% | sign-off |
-| Decap | 650 pF, in every tile | 722.4 pF, 51 of 51 tiles | 722.7 pF, 51 of 51 tiles | 724.9 pF, 51 of 51 tiles | `make decap` |
+| Decap | 650 pF, in every tile | 722.4 pF, 51 of 51 tiles | 722.7 pF, 51 of 51 tiles | 724.4 pF, 51 of 51 tiles | `make decap` |
 | Outline, pins, pin order | release 1.0's | equal | equal | equal | `make lef-compare`, `views/usbl_pins.csv` |
 | Function | release 1.2's, cycle for cycle, with the four repairs | | locked bench 15 of 15 | bench 15 of 15 with the repair scenes | sign-off `bench`, `gatesim` |
-| Models against flat timing | within 0.25 ns | | func 0.13 ns | func 0.122 ns, shift 0.003 ns | `make pair` |
+| Models against flat timing | within 0.25 ns | | func 0.13 ns | func 0.121 ns, shift 0.003 ns | `make pair` |
 | DRC, LVS, antenna | clean | clean | clean, both decks (862 rules) | clean (sign-off `drc`, 3 of 3; both decks not run apart) | sign-off |
 | Own checks | nine | 9 of 9 | 9 of 9 | 9 of 9 | `make signoff` |
 
-Power per instance in run M is 59.0 mW in the steady samples, 236.1 mW for
+Power per instance in run P is 59.0 mW in the steady samples, 236.0 mW for
 four instances (264.4 mW with release 1.2), and 53.5 mW over the whole
-workload run, 214.2 mW for four (241.8 mW).
+workload run, 214.0 mW for four (241.8 mW).
 
 Open in release 1.3:
 
 - The release run (`make signoff RELEASE=1` from a clean clone of the
   release commit, early in a session) and both DRC decks on its GDS.
-- Clock insertion 2.370 ns and slow-corner skew 0.372 ns, against 2.31 ns
-  (run D had 2.321 ns) and 0.35 ns; both within the 2.7 ns and 0.6 ns
-  limits, and the typical and fast skews meet 0.35 ns. The latest sinks are
-  the detector's `clip` and `decayed` registers, below an sg13g2_buf_8
-  branch and a balance buffer that the clock-tree stage placed on estimated
-  wires; the earliest is one lane register. A trim of the routed tree in the
-  post-route ECO was tried (run N) and lost its gain to the new wires.
 - The levers were judged on the clock-tree database by its timing and clock
   figures, and their power on the routed runs: a clock-tree power estimate
   with the window's activity was tried and not used (`runs/release_1_3.rst`).
@@ -323,7 +318,7 @@ build folder and compares them with its committed `views/` and
 | 1.0 | 6b5fb0b | `views/` at that commit | about 2 hours |
 | 1.1 | 536d1f2 | `views/` at that commit, with `usbl_spares.csv` | 9,745 s |
 | 1.2 | 72af812 | `views/release_1_2/` at that commit; release 1.1's set beside it | 5,712 s, with release 1.1 |
-| 1.3 | candidate, run M of cf8e067 | `views/` | release run to be made |
+| 1.3 | candidate, run P (cf8e067, ECO of 4e51f85) | `views/` | release run to be made |
 
 To measure release 1.2 in the power window of release 1.3 (`make power-1-2`),
 its rebuild from 72af812 (`make final eco views patched patched-synth metal`
