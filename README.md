@@ -31,10 +31,10 @@ Release 1.3 takes the power levers of "Ashore-USBL specification", Power in
 operation, on release 1.2's function. The levers' record is
 `runs/release_1_3.rst` (run D), with the baseline in `runs/power_1_2.rst`.
 The repairs are in `runs/release_1_3_run_K.rst` (run K, their first
-layout), and the candidate layout, run M, with the clock gates per bank, the
-capture placement and the command stage repair, is in
-`runs/release_1_3_run_M.rst`; run P, the candidate, is run M's routed
-layout through the post-route ECO with the clock trim
+layout). Run M, the layout with the clock gates per bank, the capture
+placement and the command stage repair, is in `runs/release_1_3_run_M.rst`;
+run P, the candidate, is run M's routed layout through the post-route ECO
+with the clock trim
 (`runs/release_1_3_run_P.rst`), with its sign-off lines in
 `runs/signoff_run_P_1_3.txt`.
 
