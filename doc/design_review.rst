@@ -467,7 +467,7 @@ workload run, the release records and the kit's SRAM and cell Liberty.
      - The budget stays 2.2 ns before the derate, 2.31 ns as measured. The
        new gates' delay is balanced inside it, with balance buffers placed
        below the gates.
-     - ``make clock-tree``: 2.321 ns in run D, 0.011 ns over the budget (listed open), 2.285 ns in run C
+     - ``make clock-tree``: 2.295 ns in run P (2.321 ns in run D)
    * - PR-5
      - A mutant that only holds a power-saving enable on changes no output,
        and operand isolation of the lanes gains nothing, since the slices

@@ -225,8 +225,8 @@ chip's floorplan and timing budgets stay as they are. Its function is release
   refused loads for four more cycles.
 - The armed bit of a code that a CONTROL write disables reads 0 from the
   first STATUS read after the write, one cycle earlier than in release 1.2.
-- When ``bist_en`` falls during the test access entry, no BIST command is
-  carried out. Release 1.2 carried out the command sent 5 cycles after the
+- When ``bist_en`` falls during the test access entry and stays low, no BIST
+  command is carried out. Release 1.2 carried out the command sent 5 cycles after the
   rise of ``bist_en``, in the one active cycle before the exit.
 
 Software written for release 1.2 works unchanged. A host that loads a

@@ -570,8 +570,9 @@ change of the SRAMs' test select, and
 STATUS bit 4 reads 1 from the first cycle in which test accesses are carried
 out, and through the exit until loads are carried out again. A host therefore
 waits for it to read 0 with ``bist_en`` low before a load. If ``bist_en`` falls
-during the entry, bit 4 reads 1 from then until the exit ends, and no
-command is carried out. A ``bist_read`` or ``bist_write`` is carried out only
+during the entry and stays low, bit 4 reads 1 from then until the exit ends,
+and no command is carried out. If it rises again before the entry ends, bit 4
+reads 1 while it is low, and test access begins as if it had stayed high. A ``bist_read`` or ``bist_write`` is carried out only
 while test access is active, and is ignored otherwise. Lowering ``bist_en`` ends test access in
 the same way, after which the sequencer resumes. A sample held over test
 access is written 7 cycles after ``bist_en`` is first low at the pins. A
@@ -617,7 +618,8 @@ After reset ends, an instance acts on packets whose header follows a word with
 ``last`` or a cycle with valid low. With ``rst_n`` first high at the pins in
 cycle x, packets whose header reaches the west pins in cycle x + 1 or later,
 and samples from cycle x + 1, are taken. Earlier ones are passed on or
-dropped. A packet already in flight when the reset ends is passed on. On an
+dropped. A packet whose header reaches the west pins in the first cycle with
+``rst_n`` low is still taken, and the reset that follows discards it. A packet already in flight when the reset ends is passed on. On an
 idle chain, the first packet after reset therefore takes effect.
 
 Meeting requests

@@ -60,10 +60,10 @@ What changed from release 1.2:
   STATUS bit 4 stays 1 through the test access exit until loads are carried
   out again; the armed bits of a disabled code read 0 from the first STATUS
   read after the CONTROL write; no BIST command is carried out when
-  `bist_en` falls during the test access entry (release 1.2 carried out the
-  one sent 5 cycles after its rise). A 160-bit write data register now
-  drives the history SRAMs. The bench's runs file has a scene for each,
-  which failed on the RTL before the repair.
+  `bist_en` falls during the test access entry and stays low (release 1.2
+  carried out the one sent 5 cycles after its rise). A 160-bit write data
+  register now drives the history SRAMs. The bench's runs file has a scene
+  for each, which failed on the RTL before the repair.
 - Placement: each SRAM's read capture flops move under their output pins
   after global placement.
 - The Liberty models carry the `shift` mode's setup and hold on `scan_en`,
