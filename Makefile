@@ -7,6 +7,7 @@ include flow/eco.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/power.mk
+include scripts/formal.mk
 
 .PHONY: all cases bench mutants function own-mutants early check-floorplan ci signoff
 

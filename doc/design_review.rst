@@ -480,9 +480,11 @@ workload run, the release records and the kit's SRAM and cell Liberty.
        and the chain's decode and insertion banks take the gate's enable
        as their only load condition, as the register file does. Held open,
        the first fails the bench, and the chain's two load on extra cycles
-       that reach no output. Those two were run against the bench and
-       survived, and are left to the command's proof, which has not drawn
-       them yet. The own mutants stop each gate, open it a cycle late or
-       drop a term, and corrupt the shared sums.
+       that reach no output. Those two survive the bench, and ``make
+       chain-gate-proof`` proves each equal to the RTL at every output in
+       every cycle, from any equal state (yices, k-induction at depth 2
+       steps, one cycle). The own mutants stop each gate, open it a cycle
+       late or drop a term, and corrupt the shared sums.
      - sign-off ``mutants`` (30 of 30, one proved equivalent), ``make
-       own-mutants`` (39 of 39), ``tests/slice_tb.sv``
+       own-mutants`` (39 of 39), ``make chain-gate-proof`` (2 of 2
+       proved), ``tests/slice_tb.sv``

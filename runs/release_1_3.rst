@@ -648,6 +648,7 @@ Open
 - The power estimate at the clock tree with the window's activity was not
   available, as above.
 - Two own mutants that hold the chain's decode and insertion gates open
-  survive the bench and are left to the command's proof, which has not
-  drawn them.
+  survive the bench. They were later proved equal to the RTL at every
+  output in every cycle by ``make chain-gate-proof`` (yices, k-induction at
+  depth 2 steps, one cycle), which closes this item.
 - Metal density is not checked, as in release 1.1.

@@ -38,6 +38,12 @@ step function make function
 # Mutants of chosen lines, which the command's draw over the whole design seldom lands on, run apart.
 step own-mutants make own-mutants
 
+# CHAIN GATE PROOF
+# The chain's decode and insertion gates held open are proved equal to the RTL. The same proof must fail on
+# the decode gate a cycle late.
+step chain-gate-proof make chain-gate-proof
+step chain-gate-late bash -c '! make chain-gate-proof CHAIN_GATE_MUTANT=decode_gate_late'
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make global-place
 step early make early

@@ -52,6 +52,9 @@ What changed from release 1.2:
 - Lanes share each channel's I + Q and I - Q, and 14 new clock gates cover
   about 320 idle flops of the detector, CORDIC, sequencer, BIST port and
   chain. The hold and write data registers have a clock gate per channel.
+  The chain's decode and insertion gates held open survive the bench, and
+  `make chain-gate-proof` proves both equal to the RTL at every output in
+  every cycle (yices, k-induction at depth 2 steps, one cycle).
 - Decap is shared over the tiles by current, and the post-route ECO repairs
   hold at the SRAM pins to 0.08 ns.
 - Repairs at the ports ("Ashore-USBL interface"): a sample one cycle after
@@ -101,9 +104,6 @@ Open in release 1.3:
 - The levers were judged on the clock-tree database by its timing and clock
   figures, and their power on the routed runs: a clock-tree power estimate
   with the window's activity was tried and not used (`runs/release_1_3.rst`).
-- Two own mutants that hold the chain's decode and insertion gates open
-  survive the bench; they are left to the command's proof, which has not
-  drawn them.
 - Metal density is not checked, as in earlier releases.
 
 Release 1.2
@@ -345,6 +345,7 @@ their files:
 - OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (slang front end)
 - the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`, with its SRAM macros
 - Verilator and Icarus Verilog, KLayout
+- SymbiYosys (`sby`) with Yices, for `make chain-gate-proof`
 - Python 3 with NumPy (`/usr/bin/python3`) for the reference model and scripts
 
 Test command
@@ -355,9 +356,11 @@ Test command
 It runs the model's self-checks, the LEF comparison on the committed LEF
 against itself (it must pass) and with one pin moved (it must fail),
 `signoff run signoff/usbl.toml --only lock,design,bench,coverage,mutants`,
-the own mutants with the slice unit bench (`make own-mutants`), the flow
-through global placement, `signoff run --early` on the placed
-database, and the floorplan and scan check (`scripts/check_floorplan.py`).
+the own mutants with the slice unit bench (`make own-mutants`), the chain
+gate proof (it must pass) and the same proof on the decode gate a cycle
+late (it must fail), the flow through global placement, `signoff run
+--early` on the placed database, and the floorplan and scan check
+(`scripts/check_floorplan.py`).
 It ends with a line `N passed, N failed`.
 
 Other targets:
@@ -377,6 +380,7 @@ Other targets:
 | `make decap` | decap count, capacitance and leakage on the signed-off database; fails under 650 pF or with a 200 um tile of rows without decap |
 | `make lef-compare` | the built LEF's outline and every pin against release 1.0's LEF from its commit |
 | `make own-mutants` | chosen mutants of the release 1.2 fields, the clock gates and the lanes' shared sums, each run through the bench and `tests/slice_tb.sv` |
+| `make chain-gate-proof` | proves the chain with its decode or insertion gate held open equal to the RTL (SymbiYosys, `tests/formal`); `CHAIN_GATE_MUTANT=decode_gate_late` runs a mutant that must fail |
 | `make power-window` | the power window over the workload's steady samples, and each register bank's enable duty, from the RTL (`signoff/usbl.window.toml`) |
 | `make power-1-2` | release 1.2 in the power window, from its rebuild in `build/release_1_2` |
 | `make power-breakdown POWER_RUN=build/signoff/NAME` | a power run split by cell role and unit, with the clock network's capacitance and buffers |
