@@ -68,7 +68,8 @@ MUTANTS = [
 ]
 
 # The second group stops the clock gates of release 1.3's banks, opens them a cycle late or misses a term of
-# their enable. A gate held open changes no output and is left to the command's proof.
+# their enable. A gate held open changes no output. The chain's two are proved so by make chain-gate-proof,
+# and the others are left to the command's proof.
 DETECTOR = "rtl/usbl_detector.sv"
 CORDIC = "rtl/usbl_cordic.sv"
 SEQUENCER = "rtl/usbl_sequencer.sv"
