@@ -42,8 +42,8 @@ step own-mutants make own-mutants
 # The chain's decode and insertion gates held open are proved equal to the RTL. The same proof must find an
 # output counterexample on the decode gate a cycle late, so a crash does not pass for a failure.
 step chain-gate-proof make chain-gate-proof
-step chain-gate-late bash -c 'make chain-gate-proof CHAIN_GATE_MUTANT=decode_gate_late 2>&1 | tee /dev/stderr \
-  | grep -q "^FAILED decode_gate_late: counterexample"'
+step chain-gate-late bash -c 'out=$(make chain-gate-proof CHAIN_GATE_MUTANT=decode_gate_late 2>&1); echo "$out"; \
+  grep -q "^FAILED decode_gate_late: counterexample" <<< "$out"'
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make global-place
