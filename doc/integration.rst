@@ -125,8 +125,11 @@ What the chip must add
 The block leaves the following to the chip, and none of it was analyzed in
 the block:
 
-- metal density fill on every layer (the block's DRC leaves the density rules
-  out)
+- metal and active fill on every layer. The block has none, and the kit's
+  density deck on release 1.3's GDS reads 33.3% on Activ, 30.3% on Metal1,
+  15.1% to 17.4% on Metal2 to Metal5 and 5.7% on TopMetal1, under the global
+  minimums (35%, and 25% on the top metals), with Metal2 to Metal5 also under
+  the local 25% in every 800 um window. No maximum is exceeded
 - decoupling capacitance beyond the block's own: the rows hold the kit's
   decap cells up to three times the capacitance that the block's standard
   cells switch per cycle ("Ashore-USBL specification", Layout features), and
@@ -403,8 +406,9 @@ Measured on the routed layout
 -----------------------------
 
 The figures below are from run P of release 1.3 ("Release 1.3: clock trim
-after routing, run P"). The views in ``views/`` are built from its
-final database:
+after routing, run P"), and the release run of commit 67bd8be rebuilt the
+same figures and views from an empty build folder ("Release 1.3: release
+run"). The views in ``views/`` are built from its final database:
 
 - setup WNS +0.550 ns at the slow corner and hold WNS +0.073 ns at the fast
   corner (sign-off)

@@ -406,3 +406,12 @@ of release 1.1 a ``make signoff RELEASE=1`` from a clean clone of commit
      - 0, LVS clean
      - 38153 synthesized, 826,080
      - SIGNOFF PASS, 29 passed; lock, frozen, levels, faults and record not applicable; power 58.992 mW in the window, 53.509 mW over the whole run; insertion 2.295 ns, skew 0.296, 0.202, 0.143 ns; own checks 9 of 9 (runs/release_1_3_run_P.rst)
+   * - release 1.3
+     - make signoff RELEASE=1 from a clean clone of 67bd8be, empty build folder, 8 threads, 7,403 s
+     - +0.550
+     - 0.00
+     - +0.073
+     - 0
+     - 0, LVS clean
+     - 38,153 synthesized, 826,078
+     - SIGNOFF PASS, 31 passed; frozen, levels and faults not applicable; lock, rebuilt (views equal to run P's) and record (15 of 15 against run P) passed; power 58.992 mW in the window; insertion 2.295 ns, skew 0.296, 0.202, 0.143 ns; own checks 9 of 9 (runs/release_1_3_release.rst)

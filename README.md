@@ -15,14 +15,13 @@ the chain pass through each of them from west to east.
 Release 1.3 is a base-layer respin of release 1.2 that takes about 11% off the
 block's power in operation and drops in for it: same outline, pins, pin order,
 LEF footprint and boundary budgets, and release 1.2's function cycle for cycle
-except four repairs at the ports (below). Its candidate is run P, the layout
-of commit cf8e067's sources with the post-route ECO of 4e51f85, whose views
-are in `views/`, signed off by `signoff run signoff/usbl.toml` (SIGNOFF PASS,
-29 passed; lock, frozen, levels, faults and record not applicable) with all
-nine own checks passing. It meets release 1.3's own budgets for power, setup,
-hold, clock insertion and skew. Its release run, one `make signoff RELEASE=1`
-from a clean clone of the release commit, is still to be made. Releases 1.0 to
-1.2 stay buildable from their release commits (below).
+except four repairs at the ports (below). Its release commit is **67bd8be**.
+Its release run, one `make signoff RELEASE=1` from a clean clone of that
+commit with an empty build folder, rebuilt run P's layout and views and ended
+in `SIGNOFF PASS usbl: 31 passed; not applicable: frozen, levels, faults`,
+with `rebuilt` and `record` passing, and all nine own checks passed. It meets
+release 1.3's own budgets for power, setup, hold, clock insertion and skew.
+Every release stays buildable from its release commit (below).
 
 Release 1.3
 -----------
@@ -33,10 +32,10 @@ operation, on release 1.2's function. The levers' record is
 The repairs are in `runs/release_1_3_run_K.rst` (run K, their first
 layout). Run M, the layout with the clock gates per bank, the capture
 placement and the command stage repair, is in `runs/release_1_3_run_M.rst`;
-run P, the candidate, is run M's routed layout through the post-route ECO
-with the clock trim
-(`runs/release_1_3_run_P.rst`), with its sign-off lines in
-`runs/signoff_run_P_1_3.txt`.
+run P is run M's routed layout through the post-route ECO with the clock
+trim (`runs/release_1_3_run_P.rst`). The release run, which rebuilt run P from
+an empty folder, is in `runs/release_1_3_release.rst`, with its group lines in
+`runs/signoff_release_1_3.txt`.
 
 What changed from release 1.2:
 
@@ -77,7 +76,7 @@ What changed from release 1.2:
 - Release 1.2's metal-only change machinery is kept in `eco/`, outside the
   build and CI; it runs at 72af812 (`eco/README.rst`).
 
-| Target | Budget | Release 1.2 (release run) | Run D (levers) | Release 1.3 (run P) | From |
+| Target | Budget | Release 1.2 (release run) | Run D (levers) | Release 1.3 (release run, run P's layout) | From |
 |---|---|---|---|---|---|
 | Power, typical, steady samples | 59.49 mW or less (90% of 66.109) | 66.109 mW | 58.637 mW (-11.3%) | 58.992 mW (-10.8%) | sign-off `power`, `goals` |
 | Power, typical, whole workload run | recorded | 60.455 mW | 53.154 mW (-12.1%) | 53.509 mW (-11.5%) | sign-off `power` without the window |
@@ -90,7 +89,7 @@ What changed from release 1.2:
 | Outline, pins, pin order | release 1.0's | equal | equal | equal | `make lef-compare`, `views/usbl_pins.csv` |
 | Function | release 1.2's, cycle for cycle, with the four repairs | | locked bench 15 of 15 | bench 15 of 15 with the repair scenes | sign-off `bench`, `gatesim` |
 | Models against flat timing | within 0.25 ns | | func 0.13 ns | func 0.121 ns, shift 0.003 ns | `make pair` |
-| DRC, LVS, antenna | clean | clean | clean, both decks (862 rules) | clean (sign-off `drc`, 3 of 3; both decks not run apart) | sign-off |
+| DRC, LVS, antenna | clean | clean | clean, both decks (862 rules) | clean, both decks (862 rules) on the release run's GDS | sign-off |
 | Own checks | nine | 9 of 9 | 9 of 9 | 9 of 9 | `make signoff` |
 
 Power per instance in run P is 59.0 mW in the steady samples, 236.0 mW for
@@ -99,12 +98,12 @@ workload run, 214.0 mW for four (241.8 mW).
 
 Open in release 1.3:
 
-- The release run (`make signoff RELEASE=1` from a clean clone of the
-  release commit, early in a session) and both DRC decks on its GDS.
 - The levers were judged on the clock-tree database by its timing and clock
   figures, and their power on the routed runs: a clock-tree power estimate
   with the window's activity was tried and not used (`runs/release_1_3.rst`).
-- Metal density is not checked, as in earlier releases.
+- The block has no metal or active fill. The kit's density deck on the
+  release run's GDS reads 14% to 30% on Metal1 to Metal5 and 33% on Activ,
+  under the global minimums of 35%, and fill is left to the chip.
 
 Release 1.2
 -----------
@@ -294,22 +293,22 @@ block of over 10,000 cells. `signoff run signoff/usbl.toml --only drc` then
 ran both decks (862 rules) on the release run's build and passed.
 
 Release 1.0's views are at its commit, with its flow, constraints and record
-("Rebuilding earlier releases").
+("Rebuilding releases").
 
 Earlier runs: run F in `runs/clean_run_F.rst`, run E (which failed on one
 SRAM input over its slew limit, now buffered by the post-route ECO) in
 `runs/clean_run_E.rst`, run D in `runs/third_pass.rst`.
 
-Rebuilding earlier releases
----------------------------
+Rebuilding releases
+-------------------
 
 Each release commit holds its own sources, flow, constraints, views and
 record, and its `make signoff` rebuilds its layout and views from an empty
 build folder and compares them with its committed `views/` and
 `runs/signoff.csv`:
 
-    git clone <this repository> usbl-1.2 && cd usbl-1.2
-    git checkout 72af812          # 1.2; 536d1f2 for 1.1, 6b5fb0b for 1.0
+    git clone <this repository> usbl-1.3 && cd usbl-1.3
+    git checkout 67bd8be          # 1.3; 72af812 for 1.2, 536d1f2 for 1.1, 6b5fb0b for 1.0
     mkdir -p build                # or a link to an empty folder
     make signoff RELEASE=1
 
@@ -318,7 +317,7 @@ build folder and compares them with its committed `views/` and
 | 1.0 | 6b5fb0b | `views/` at that commit | about 2 hours |
 | 1.1 | 536d1f2 | `views/` at that commit, with `usbl_spares.csv` | 9,745 s |
 | 1.2 | 72af812 | `views/release_1_2/` at that commit; release 1.1's set beside it | 5,712 s, with release 1.1 |
-| 1.3 | candidate, run P (cf8e067, ECO of 4e51f85) | `views/` | release run to be made |
+| 1.3 | 67bd8be | `views/` at that commit | 7,403 s |
 
 To measure release 1.2 in the power window of release 1.3 (`make power-1-2`),
 its rebuild from 72af812 (`make final eco views patched patched-synth metal`
